@@ -1,0 +1,96 @@
+# Arriswise-TEQ on ASAP7: the specification's limits
+kind = "block"
+kit = "asap7"
+# twice the planned 47,000 cells
+cells = 94000
+
+[timing]
+
+# compute clock 1.0 GHz, fabric clock 500 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+# scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# converter samples
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func"]
+input_pct = [0, 35]
+
+# reference pass-through
+[[timing.port]]
+name = ["ref_in_*"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["ref_out_*"]
+modes = ["func"]
+output_pct = [0, 50]
+
+# FFT output
+[[timing.port]]
+name = ["fft_*"]
+modes = ["func"]
+output_pct = [0, 45]
+
+# AHB-Lite, of the fabric period
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+# scan chain ports in functional mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# two equalized samples per cycle at 1.0 GHz
+[[goal]]
+figure = "bench_output_msps"
+min = 1990
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_max_update_cycles"
+max = 11

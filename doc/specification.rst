@@ -1,0 +1,520 @@
+Arriswise-TEQ specification
+===========================
+
+Arriswise-TEQ is a two-parallel adaptive time-domain equalizer. Every cycle of
+the compute clock ``clk`` it takes one pair of receive samples, filters them
+with an equalizer FIR and delivers a pair of 16-bit equalized samples to the
+FFT. The equalizer taps are trained by block LMS, jointly with the three free
+taps of a four-tap target filter that runs on a delayed copy of a training
+reference. The block is hardened from one SystemVerilog RTL as a flat macro on
+ASAP7 (``teq_asap7``) and on IHP SG13G2 (``teq_ihp``), and is arrayed side by
+side on the chip, with the reference bus passing from one instance to the next.
+
+The ports, the register map and every rule that is visible at the ports are
+given in the Arriswise-TEQ interface document. This document fixes the
+internal formats, the pipeline, the training sequence, clocking, resets, scan
+and the physical plan.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Item
+     - ASAP7
+     - IHP SG13G2
+   * - Compute clock ``clk``
+     - 1.0 GHz (1.000 ns)
+     - 166 MHz (6.024 ns)
+   * - Fabric clock ``hclk`` (AHB-Lite), asynchronous to ``clk``
+     - 500 MHz (2.000 ns)
+     - 100 MHz (10.000 ns)
+   * - Scan shift, both clocks
+     - 100 MHz
+     - 25 MHz
+   * - Slow corner (setup and hold)
+     - SS, 0.63 V, 100 C
+     - slow, 1.08 V, 125 C
+   * - Fast corner (hold)
+     - FF
+     - fast, 1.32 V, -40 C
+   * - Planned size
+     - about 47,000 cells
+     - about 32,000 cells
+   * - Output rate
+     - 2,000 MS/s
+     - 332 MS/s
+
+Number formats
+--------------
+
+All samples, taps and sums are two's complement. A format Qm.n has m integer
+bits including the sign and n fraction bits. The sizing parameter ``TAPS`` is
+the number of equalizer taps. It is a parameter of the package ``teq_pkg``
+and is fixed for both kits (see Sizing). The widths below are for
+``TAPS`` = 8. The equalizer sum grows by ceil(log2(TAPS)) bits, so ``TAPS``
+from 5 to 8 gives 27 bits and 9 to 10 gives 28 bits, and the error grows with
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Symbol
+     - Bits
+     - Format
+   * - receive sample
+     - x
+     - 12
+     - Q1.11
+   * - reference sample
+     - r
+     - 10
+     - Q1.9
+   * - equalizer tap
+     - w\ :sub:`k`
+     - 12
+     - Q2.10
+   * - free target tap (k = 1, 2, 3)
+     - g\ :sub:`k`
+     - 12
+     - Q1.11
+   * - target cursor g\ :sub:`0`
+     -
+     -
+     - fixed at 1.0
+   * - FIR product w·x
+     -
+     - 24
+     - Q3.21
+   * - target product g·r
+     -
+     - 22
+     - Q2.20
+   * - equalizer sum y
+     - y
+     - 27
+     - Q6.21
+   * - target sum t, aligned to y
+     - t
+     - 25
+     - Q4.21
+   * - error e = y − t
+     - e
+     - 28
+     - Q7.21
+   * - training error
+     - ε
+     - 8
+     - Q1.7
+   * - output sample
+     - z
+     - 16
+     - Q3.13
+   * - equalizer gradient product ε·x
+     -
+     - 20
+     - Q2.18
+   * - target gradient product ε·r
+     -
+     - 18
+     - Q2.16
+   * - equalizer gradient accumulator
+     - G\ :sub:`k`
+     - 29
+     - Q11.18
+   * - target gradient accumulator
+     - H\ :sub:`k`
+     - 27
+     - Q11.16
+   * - block error energy
+     - E
+     - 24
+     - unsigned integer
+
+Products keep full precision. The target sum needs 25 bits because
+\|t\| < 4. The accumulators hold 2·256 products of at most 2\ :sup:`18` (or
+2\ :sup:`16`) LSBs, so 2\ :sup:`27` (2\ :sup:`25`) plus sign needs 29 (27) bits
+and no accumulator can overflow. The energy holds 512 squares of at most
+2\ :sup:`14`, which is 2\ :sup:`23` and fits 24 unsigned bits.
+
+Arithmetic
+----------
+
+Sample n of the receive stream is x[n]. In the pair taken in one valid cycle,
+lane 0 holds the earlier sample x[2m] and lane 1 the later one x[2m+1].
+The reference sample r[n] is the one that arrives on ``ref_in_data`` in the
+same cycle and lane as x[n]. With the programmed delay D (register DELAY, 0 to
+15 samples), the delayed reference is d[n] = r[n − D], and the delayed strobe
+of sample n is the strobe that arrived with sample n − D. The strobe marks the
+lane-0 sample of a reference pair, so after an odd delay it is found in lane 1.
+
+For each sample n of a pair:
+
+* y[n] = sum over k = 0 .. TAPS−1 of w\ :sub:`k` · x[n−k]
+* t[n] = d[n] + g\ :sub:`1` · d[n−1] + g\ :sub:`2` · d[n−2] + g\ :sub:`3` · d[n−3]
+* e[n] = y[n] − t[n]
+* ε[n] = sat8(floor(e[n] · 2\ :sup:`7` + 1/2)), in LSBs of 2\ :sup:`−7`
+* z[n] = sat16(floor(y[n] · 2\ :sup:`13` + 1/2)), in LSBs of 2\ :sup:`−13`
+
+sat8 and sat16 clamp to the signed range of their width. Rounding is half-up,
+toward positive infinity on a tie, and is done by adding half an output LSB
+before truncation. The cursor term d[n] enters t shifted into the 2\ :sup:`−21`
+grid, so no renormalization is needed.
+
+Over a block, in integer LSB units,
+
+* G\ :sub:`k` = sum over the block's samples n of ε[n] · x[n−k] (LSB 2\ :sup:`−18`)
+* H\ :sub:`k` = sum over the block's samples n of ε[n] · d[n−k], k = 1, 2, 3 (LSB 2\ :sup:`−16`)
+* E = sum over the block's samples n of ε[n]\ :sup:`2`
+
+At the end of the block every equalizer tap and every free target tap is
+stepped at once. With W and g the taps in LSB units, s = 8 + STEP for the
+equalizer and s = 5 + STEP for the target,
+
+* W\ :sub:`k` ← sat12(W\ :sub:`k` + ((−G\ :sub:`k` + 2\ :sup:`s−1`) >>> s))
+* g\ :sub:`k` ← sat12(g\ :sub:`k` + ((H\ :sub:`k` + 2\ :sup:`s−1`) >>> s))
+
+where >>> is an arithmetic shift right, which rounds toward negative infinity.
+Because W·2\ :sup:`s` is a multiple of 2\ :sup:`s`, this equals rounding the
+stepped tap W − G·2\ :sup:`−s` half-up to the tap's LSB. The rounding constant
+enters before the shift. Rounding G first and negating it would round the
+equalizer taps half-down, which is one tie in about 32 blocks at STEP = 0 and
+breaks a bit-exact run. For example, at STEP = 0 with W = 0, G = 128 gives
+W = 0 and G = −128 gives W = 1.
+
+A full-scale block gradient is 2·BLOCK_LEN products of 2\ :sup:`18` LSBs, so it
+moves an equalizer tap by BLOCK_LEN · 2\ :sup:`11−STEP` LSBs: 16 LSBs at
+STEP = 15 and BLOCK_LEN = 256, and one LSB at STEP = 15 and BLOCK_LEN = 16.
+Every STEP and block length therefore moves a tap under a full-scale gradient.
+
+Step range
+----------
+
+In real units the update is w ← w − 2\ :sup:`−STEP` · Σ e·x over the 2·BLOCK_LEN
+samples of a block, with e and x in their real values. Block LMS with N
+adapted taps converges in the mean when the step over the block satisfies
+μ·B·λ\ :sub:`max` < 2, where B = 2·BLOCK_LEN and λ\ :sub:`max` is at most
+N·P for an input of power P. With N = TAPS + 3 = 11 and a full-scale input
+(P ≤ 1) training is stable for
+
+   2\ :sup:`STEP` > BLOCK_LEN · 11
+
+that is STEP ≥ log2(BLOCK_LEN) + 4: STEP ≥ 8 at BLOCK_LEN = 16 and
+STEP ≥ 12 at BLOCK_LEN = 256. An input 6 dB below full scale allows STEP two
+lower. The update delay of at most 11 cycles is shorter than the shortest block
+(16 cycles), so each update sees the gradient of the taps that the previous
+update wrote, and the delay narrows the range by less than one STEP. Near
+convergence a tap stops moving when \|G\ :sub:`k`\| < 2\ :sup:`s−1`, so the
+residual error floor rises by 6 dB for each step of STEP.
+
+Pipeline
+--------
+
+Stages are counted in clock edges after the cycle in which a pair is valid at
+``rx_data`` (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Contents
+   * - 1
+     - IN
+     - input register (``rx_valid``, ``rx_data``); reference register, which also drives ``ref_out_*``
+   * - 2
+     - HIST
+     - sample history head; reference delay line; training control sees the pair
+   * - 3
+     - MUL
+     - 2·TAPS FIR products and 6 target products, in carry-save form
+   * - 4
+     - SUM1
+     - compression of the products, first carry-propagate add
+   * - 5
+     - SUM2
+     - y and t at full precision
+   * - 6
+     - OUT, ERR
+     - ``fft_*`` register (z); training error ε for both lanes
+   * - 7
+     - EFAN
+     - copies of ε, one for each slice group; energy accumulation
+   * - 8
+     - GMUL
+     - 2·(TAPS+3) gradient products, in carry-save form
+   * - 9
+     - ACC
+     - gradient accumulators; the block sum is complete
+   * - 10
+     - UPD
+     - stepped taps written into the tap registers
+
+No carry-propagate adder sits in the MUL or GMUL stage. A 12 by 12 product with
+its 24-bit adder in one stage leaves no margin at 1.0 GHz at the SS corner on
+LVT cells, and the 38 multipliers with their compressors are too large a share
+of the cells to run on SLVT. The FIR and target products therefore leave MUL
+as a sum and carry vector each, and SUM1 reduces all vectors of a lane before
+its first adder.
+
+The sample history shifts only on valid cycles, by two samples, so that sample
+indices agree across the history, the reference delay line and the gradient
+history. The stages from MUL on flow every cycle and carry a valid bit. The
+gradient products take their data from a second copy of the sample history and
+of the delayed reference history. That copy is fed by the input stream delayed
+to the EFAN stage, so that each slice multiplies ε[n] by x[n−k] from its own
+registers rather than from a delay line per tap.
+
+A pair valid at ``rx_data`` in cycle c is multiplied with the taps held in
+cycle c+2 and gives ``fft_valid`` in cycle c+6 (latency 6 against the limit of
+8). When the last pair of a block arrives in cycle c\ :sub:`0`, its products
+reach the accumulators at edge c\ :sub:`0`\ +9 and the stepped taps are in the
+tap registers from edge c\ :sub:`0`\ +10 (update latency 10 against the limit
+of 11). The first pair filtered with the new taps is the one that arrives in
+cycle c\ :sub:`0`\ +8. The block-end enable is known from the block counter at
+HIST, so it is registered and copied toward each slice group well ahead of the
+ACC and UPD edges.
+
+Training
+--------
+
+Training is controlled by CTRL.TRAIN and reported by STATUS.RUNNING and
+STATUS.CONVERGED. The training controller sees each pair at HIST (cycle c+2
+for a pair that arrives in cycle c) and has four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - RUNNING
+     - Meaning
+   * - IDLE
+     - 0
+     - training logic clock-gated
+   * - ARMED
+     - 1
+     - waiting for the histories to fill and for a delayed strobe
+   * - BLOCK
+     - 1
+     - counting the pairs of a block
+   * - STOP
+     - 1
+     - no new block; waiting for an update already due
+
+Normal operation:
+
+#. A write of CTRL with TRAIN = 1 taken in cycle w sets TRAIN, sets RUNNING,
+   clears CONVERGED and clears BLOCK_COUNT from edge w+1. From IDLE the
+   controller enters ARMED and the training clock starts. From any other state
+   the write changes no state.
+#. In ARMED the fill count counts the valid pairs that arrive in or after cycle
+   w, up to 10. The first block starts with the first valid pair that is at
+   least the tenth of them and holds a delayed strobe in either lane. Ten pairs
+   fill the reference delay line (15 samples of delay and 3 of target history)
+   and both sample histories (TAPS + 1 samples).
+#. A block is BLOCK_LEN valid pairs (BLOCK_LEN as held when the pair is at
+   HIST). Blocks follow back to back: the next valid pair starts the next
+   block without waiting for a strobe. Invalid cycles inside a block are not
+   counted.
+#. When the last pair of block b arrives in cycle c\ :sub:`0`, the block's
+   energy E is in ERR_ENERGY from edge c\ :sub:`0`\ +8, and the taps are
+   stepped at edge c\ :sub:`0`\ +10 with STEP as held in cycle
+   c\ :sub:`0`\ +8. BLOCK_COUNT is incremented at the same edge.
+
+Stopping:
+
+* Training stops when TRAIN is 0. In ARMED or BLOCK, a cycle in which the
+  controller sees TRAIN = 0 abandons the unfinished block at once: its partial
+  sums are never used and no update follows from it. An update already due
+  from a completed block (its last pair was at HIST while TRAIN was 1) still
+  reaches the taps, in STOP. RUNNING falls at the edge that writes that update,
+  or at the next edge when no update is due. The training clock then stops.
+* Convergence. In cycle c\ :sub:`0`\ +8 the energy of block b is compared with
+  CONV_THRESH as held in that cycle. If CONV_THRESH is not zero and
+  E ≤ CONV_THRESH, the hardware clears TRAIN at edge c\ :sub:`0`\ +9. The block
+  b+1 that has already started is abandoned, block b's update is written at
+  edge c\ :sub:`0`\ +10, RUNNING falls at that edge and CONVERGED is set at that
+  edge.
+* A write of CTRL taken in cycle c\ :sub:`0`\ +8 wins over the hardware's clear:
+  TRAIN takes the written value, the convergence of block b is ignored and
+  CONVERGED is not set. If the written value is 1, training goes on with block
+  b+1. If it is 0, training stops as for any software stop.
+* A write of TRAIN = 1 taken while the controller is in STOP sets TRAIN again.
+  RUNNING stays 1 through the pending update, and the controller then returns
+  to ARMED as for a new start, except that the fill count is kept, because the
+  training clock never stopped. CONVERGED stays 0. An accepted start therefore
+  always leads to training.
+* Samples that stop arriving in mid-block do not hold training: a software stop
+  takes effect without further valid cycles, and a restarted block never adds
+  to the sums of an abandoned one, because each block loads its accumulators
+  with its first products.
+
+While RUNNING is 1, writes to the taps, DELAY and BLOCK_LEN are refused, so a
+tap write can never meet an update. CTRL, STEP and CONV_THRESH stay writable
+and take effect as held in the cycles given above.
+
+Clock-crossing channel
+----------------------
+
+All architectural state is in the compute domain. The fabric domain holds only
+the AHB-Lite interface and the fabric half of one four-phase request and
+acknowledge channel. Every access crosses the channel once, so accesses are
+executed in bus order.
+
+#. The fabric side captures the address phase, then the write data in the
+   first data-phase cycle, into held registers (address, write flag, size,
+   write data), and raises ``req`` at the same edge.
+#. The compute side synchronizes ``req`` in two stages. In the first cycle that
+   it sees the request, it copies the held words once. The access is taken in
+   the next cycle: the refusal is decided, a write is applied at the end of
+   that cycle, and the read word and the response are written into held
+   registers together with ``ack``.
+#. The fabric side synchronizes ``ack`` in two stages. In the first cycle that
+   it sees the acknowledge it copies the read word and the response once,
+   completes the transfer on the bus, and lowers ``req``.
+#. The compute side lowers ``ack`` when it sees ``req`` low, and the fabric
+   side accepts its next request when it sees ``ack`` low.
+
+Only ``req``, ``ack`` and the copy of the compute reset cross between clocks as
+levels, each through a ``teq_sync`` synchronizer. Address, data and read words
+cross only as held words, sampled once after a synchronized handshake edge has
+shown them stable for at least one cycle of the receiving clock. Resets clear
+``req``, ``ack`` and the channel's control state, never the held words.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Each
+clears exactly its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion and release
+     - Minimum length
+   * - ``rst_n``
+     - asynchronous; synchronized inside (two ``clk`` stages, bypassed when
+       ``scan_mode`` = 1)
+     - 8 cycles of the slower of ``clk`` and ``hclk``
+   * - ``hresetn``
+     - sampled on rising ``hclk``; asserted and released synchronously to
+       ``hclk``, as AHB-Lite provides it
+     - 8 cycles of the slower of ``clk`` and ``hclk``
+
+The minimum length covers the slower clock's synchronizer (two or three
+cycles), one cycle for the other side to lower its half of the handshake,
+and margin. Eight cycles of the slower clock are long enough in every
+combination of the two clocks.
+
+A compute reset alone returns the taps to a pass-through filter (EQ_TAP[0] =
+1.0, other taps and the free target taps 0), clears every register of the
+map to its reset value, stops training, clears the sample history and the
+pipeline's valid bits, and drops ``ack``. ``fft_valid`` and ``fft_data`` are 0
+in reset. The reference register has no reset and keeps forwarding in every
+cycle that ``clk`` runs, so that a reset of one port does not cut the
+reference to the ports downstream. The fabric side sees the compute reset
+through its synchronized copy. It then completes a waiting access, and every
+new one, with an ERROR response, and lowers ``req``. Because the compute
+side's request synchronizer is held clear during its reset and ``req`` is low
+well before the reset ends, a refused access is never executed later.
+
+A fabric reset alone clears the bus interface and the fabric half of the
+channel. ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY in reset. The compute
+side sees ``req`` low and lowers ``ack`` within the reset's minimum length,
+so the fabric side starts again from an idle channel. The equalizer keeps
+running with its taps and settings.
+
+The fabric's copy of the compute reset resets to "in reset". After
+``hresetn`` is released the copy holds a real sample only after two ``hclk``
+edges. A transfer captured earlier, even in the first cycle after the reset, is
+held with wait states until the copy is real, and is then forwarded or refused
+as the copy says. It is never completed as OKAY without being executed, and
+never refused only because the copy was not yet real.
+
+Clocking and clock gating
+-------------------------
+
+``clk`` enters at the middle of the north edge and runs down a trunk to the
+array centre. One clock gate (``teq_clock_gate``, behind a wrapper of kit
+cells) sits at the trunk's end and clocks the training logic: the reference
+delay line, the target products and sums, the error, the gradient history and
+its stream delay, the gradient products, the accumulators and the update
+arithmetic. The FIR, the tap registers, the output path, the register file,
+the training controller and the reference register stay on the free clock.
+The gate is enabled while RUNNING is 1. Its test enable is ``scan_en``, so
+the gate is open in shift. Insertion delay is at most 350 ps (ASAP7) and
+2.7 ns (IHP), and skew at most 80 ps and 0.5 ns, so the chip can balance
+every instance to one figure. ``hclk`` has its own small tree in the north
+strip.
+
+Scan
+----
+
+The design has full scan with eight chains, seven on ``clk`` and one on
+``hclk``, stitched by location after placement. No chain mixes clocks or ends
+on the first stage of a synchronizer. In ``shift`` mode (``scan_en`` = 1,
+``scan_mode`` = 1) both clocks run at the shift rate, the clock gate is open
+and the compute reset synchronizer is bypassed. In ``func`` mode both scan
+inputs are 0. The RTL declares the scan ports, ties ``scan_out`` low and uses
+synchronous resets everywhere except inside the reset synchronizer, because
+ASAP7 has no scan flip-flop with an asynchronous reset.
+
+RTL structure
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_rst_sync``
+     - ``teq_reset_sync``
+     - compute reset synchronizer
+   * - ``u_ahb``
+     - ``teq_ahb``
+     - AHB-Lite interface and the fabric half of the channel (``hclk``)
+   * - ``u_link``
+     - ``teq_link``
+     - compute half of the channel
+   * - ``u_core``
+     - ``teq_core``
+     - the compute datapath and control
+   * - ``u_core.u_regs``
+     - ``teq_regs``
+     - register file and refusal decisions
+   * - ``u_core.u_train``
+     - ``teq_train``
+     - training controller, block and fill counters, energy
+   * - ``u_core.u_cg``
+     - ``teq_clock_gate``
+     - training clock gate
+   * - ``u_core.u_input``
+     - ``teq_input``
+     - input register, sample history head, stream delay
+   * - ``u_core.u_ref``
+     - ``teq_refpath``
+     - reference register and delay line
+   * - ``u_core.gen_tap[k].u_tap``
+     - ``teq_tap_slice``
+     - equalizer tap k: tap register, FIR and gradient products, accumulator, update
+   * - ``u_core.gen_tgt[k].u_tgt``
+     - ``teq_tgt_slice``
+     - free target tap k = 1 .. 3
+   * - ``u_core.u_sum``
+     - ``teq_sum``
+     - sum trees and the error node
+   * - ``u_core.u_out``
+     - ``teq_output``
+     - output rounding and the ``fft_*`` register
+
+Clock gates and synchronizers sit behind the wrappers ``teq_clock_gate``,
+``teq_sync`` and ``teq_reset_sync``, each built on one module of kit cells in a
+file for each kit, which that kit's design description lists.
+
+Sizing
+------
+
+``TAPS`` starts at 8 and is set once, after the first synthesis of both kits,
+to the value within 6 to 10 whose cell counts come nearest both planned sizes.
+One value serves both kits. The design has no memories.

@@ -1,0 +1,115 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set cell_gds {}
+foreach vt {R L SL} {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set lib_dir $platform/lib/NLDM
+foreach {corner tag} {slow SS fast FF} {
+    set libs($corner) {}
+    foreach vt {RVT LVT SLVT} {
+        lappend libs($corner) \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    }
+}
+set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
+set klayout_tech $platform/KLayout/asap7.lyt
+set klayout_props $platform/KLayout/asap7.lyp
+
+# DFFHQx4 has no scan twin, and the thin x1p and xp cells crowd the pins.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+set buffer_cell BUFx2_ASAP7_75t_R
+set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set slvt_pattern *_ASAP7_75t_SL
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set die_width 95.04
+set die_height 142.56
+set notch_width 23.76
+set notch_height 28.62
+set core_margin 0.54
+set pin_layer_vertical M3
+set pin_layer_horizontal M4
+set pin_pitch_vertical 0.144
+set pin_pitch_horizontal 0.192
+set pin_width_vertical 0.018
+set pin_width_horizontal 0.024
+set pin_length 0.084
+set tracks_script $platform/openRoad/make_tracks.tcl
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.68
+set place_repair_timing 1
+
+# clock tree
+# The platform's clock wire of 51 ohm/um is three times that of M5, which
+# carries the trunk.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_cluster_size 24
+set clock_max_skew 60
+set hold_margin 10
+
+# power grid
+set rail_layers {M1 M2}
+set rail_width 0.018
+set strap_layers {M5 M6}
+set strap_width(M5) 0.120
+set strap_spacing(M5) 0.072
+set strap_pitch(M5) 10.8
+set strap_offset(M5) 2.7
+set strap_width(M6) 0.288
+set strap_spacing(M6) 0.096
+set strap_pitch(M6) 10.8
+set strap_offset(M6) 2.7
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set grid_pin_layer M6
+
+# scan
+set scan_map {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_data_pin SI
+set scan_enable_pin SE
+set scan_out_pin QN
+set clock_pins {CLK}
+set clock_gate_out GCLK
+
+# routing
+set routing_adjustments {M2-M6 0.25}
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+# Each threshold flavour has its own implant, so each needs its own fill.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# picture
+set picture_layers {^\S+\s+/\s+\S+\s+(M[1-6]|V[1-5]) drawing}

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/reports.tcl
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+write_stage finish
+write_def $results/final.def
+set views [open $results/views.txt w]
+puts $views "tech $klayout_tech"
+puts $views "props $klayout_props"
+puts $views "show $picture_layers"
+foreach lef [concat [list $tech_lef] $cell_lefs] {
+    puts $views "lef $lef"
+}
+foreach gds $cell_gds {
+    puts $views "gds $gds"
+}
+close $views
+write_verilog $results/final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $results/final_pg.v
+
+estimate_parasitics -global_routing
+report_stage finish
+report_clock_skew -digits 3

@@ -1,0 +1,101 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# libraries
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+set cell_gds [list $platform/gds/sg13g2_stdcell.gds]
+set libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
+set klayout_tech $platform/sg13g2.lyt
+set klayout_props $platform/sg13g2.lyp
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
+set buffer_cell sg13g2_buf_2
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set slvt_pattern ""
+
+# floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set die_width 810.24
+set die_height 1220.94
+set notch_width 202.56
+set notch_height 245.70
+set core_margin 7.56
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch_vertical 1.92
+set pin_pitch_horizontal 1.68
+set pin_width_vertical 0.20
+set pin_width_horizontal 0.20
+set pin_length 0.96
+# The kit's own tracks miss the cells' pin grid, so every routing layer
+# gets the cells' pitches.
+set tracks {
+    Metal1 0.0 0.48 0.0 0.42
+    Metal2 0.0 0.48 0.0 0.42
+    Metal3 0.0 0.48 0.0 0.42
+    Metal4 0.0 0.48 0.0 0.42
+    Metal5 0.0 0.48 0.0 0.42
+    TopMetal1 1.64 2.28 1.64 2.28
+}
+set tap_cell ""
+set tap_distance 0
+
+# placement
+set place_density 0.66
+set place_repair_timing 1
+
+# clock tree
+# The kit's fanout limit of 8 holds on the clock pins too.
+set clock_wire_layer Metal4
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_skew 0.35
+set hold_margin 0.05
+
+# power grid
+set rail_layers {Metal1}
+set rail_width 0.44
+set strap_layers {Metal5 TopMetal1}
+# Metal5 runs along the rails, so each strap sits in the middle of a row,
+# clear of the rails' via stacks up to TopMetal1.
+set strap_width(Metal5) 1.40
+set strap_spacing(Metal5) 2.38
+set strap_pitch(Metal5) 75.6
+set strap_offset(Metal5) 20.09
+set strap_width(TopMetal1) 4.0
+set strap_spacing(TopMetal1) 4.0
+set strap_pitch(TopMetal1) 72.96
+set strap_offset(TopMetal1) 18.24
+set grid_connects {{Metal1 TopMetal1} {Metal5 TopMetal1}}
+set grid_pin_layer TopMetal1
+
+# scan
+set scan_map {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_out_pin Q
+set clock_pins {CLK}
+set clock_gate_out GCLK
+
+# routing
+# Metal2 is crowded by the cells' pins, so it gives up most of its tracks
+# to keep the router off it.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_layer Metal5
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# picture
+set picture_layers {^(Metal[1-5]|Via[1-4]|TopMetal1|TopVia1)\.drawing}

@@ -1,0 +1,71 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/$::env(KIT).tcl
+set results $::env(RESULTS)
+file mkdir $results
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+proc read_constraints {} {
+    set ::constraint_log ""
+    foreach sdc $::env(SDC) {
+        with_output_to_variable text [list read_sdc $sdc]
+        append ::constraint_log $text
+    }
+    puts -nonewline $::constraint_log
+    source $::rc_script
+    set_dont_use $::dont_use
+}
+
+proc load_stage {name} {
+    read_db $::results/$name.odb
+    read_constraints
+}
+
+proc write_stage {name} {
+    write_db $::results/$name.odb
+}
+
+# Buffers that repair and the tree put inside a region join its group,
+# so that legalizing keeps them next to their loads.
+proc adopt_new_cells {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+        set bbox [$inst getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    [lindex [$region getGroups] 0] addInst $inst
+                    incr adopted
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} break
+        }
+    }
+    puts "regions: $adopted new cells joined the group of the region they stand in"
+}
+
+# Instance names keep the netlist's hierarchy with its escapes removed,
+# for example u_core.gen_tap[3].u_tap._120_.
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}

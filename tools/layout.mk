@@ -1,0 +1,76 @@
+# layout with laypnr: one script and one checkpoint database a stage
+
+LAYOUT_DIR := $(KIT_BUILD)/layout
+LAYOUT_NETLIST ?= $(KIT_BUILD)/synth/teq.v
+LAYOUT_SDC ?= constraints/teq_func.sdc
+LAYOUT_THREADS ?= 4
+LAYOUT_TOOL ?= laypnr
+LAYOUT_STAGES := floorplan place cts route finish
+
+LAYOUT_ENV = KIT=$(KIT) \
+	RESULTS=$(abspath $(LAYOUT_DIR)) \
+	THREADS=$(LAYOUT_THREADS) \
+	NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+	SDC="$(abspath $(LAYOUT_SDC))"
+
+LAYOUT_COMMON := flow/setup.tcl flow/$(KIT).tcl flow/reports.tcl $(LAYOUT_SDC) constraints/$(KIT).tcl
+
+layout_inputs.floorplan := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/regions.tcl
+layout_inputs.place := $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
+layout_inputs.cts := $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb flow/cts.tcl
+layout_inputs.route := $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb flow/route.tcl
+layout_inputs.finish := $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb flow/finish.tcl flow/layout_gds.py
+
+.PHONY: $(LAYOUT_STAGES) layout-clean check-floorplan check-floorplan-cases
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+finish: $(LAYOUT_DIR)/final.gds
+
+# A stage is redone when the content of one of its inputs changes, not its
+# time stamp: the digest file is rewritten only when the digests differ.
+define layout_stage
+$(LAYOUT_DIR)/$(1).inputs: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(layout_inputs.$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
+	@echo "layout $(KIT) $(1): $(LAYOUT_DIR)/$(1).log"
+	@rm -f $$@
+	@$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || \
+		{ grep -E '^(FAIL|Error)|\[ERROR' $(LAYOUT_DIR)/$(1).log | tail -20; rm -f $$@; exit 1; }
+	@grep -E '^(worst slack|tns|utilization|slvt share|region|scan: chain)' $(LAYOUT_DIR)/$(1).log || true
+endef
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# GDS merge and layout picture by KLayout
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/finish.odb flow/layout_gds.py
+	@cd $(LAYOUT_DIR) && klayout -zz -rd views=views.txt -rd layout_def=final.def -rd layout_gds=final.gds \
+		-rd picture=final.png -r $(abspath flow/layout_gds.py) > layout_gds.log 2>&1 || \
+		{ tail -5 layout_gds.log; rm -f final.gds; exit 1; }
+	@grep '^layout_gds' $(LAYOUT_DIR)/layout_gds.log
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
+
+# floorplan and scan targets on the placed design, and the check seen to
+# fail on its own bad inputs
+check-floorplan: $(LAYOUT_DIR)/place.odb
+	@$(LAYOUT_ENV) openroad -exit -no_splash tests/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || \
+		{ grep -E '^(PASS|FAIL|chain|check_floorplan)|Error' $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|chain|check_floorplan)' $(LAYOUT_DIR)/check_floorplan.log
+
+check-floorplan-cases: $(LAYOUT_DIR)/place.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+		if $(LAYOUT_ENV) CASE=$(abspath $$case) openroad -exit -no_splash tests/check_floorplan.tcl > $(LAYOUT_DIR)/$$(basename $$case .tcl).log 2>&1; then \
+			echo "$$case: the check passed a bad input"; exit 1; \
+		else \
+			echo "$$case: rejected as it must be"; grep '^FAIL' $(LAYOUT_DIR)/$$(basename $$case .tcl).log; \
+		fi; \
+	done
+
+FORCE:

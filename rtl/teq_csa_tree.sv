@@ -1,4 +1,6 @@
-module teq_csa_tree #(
+module teq_csa_tree
+  import teq_pkg::*;
+#(
   parameter int WIDTH = 24,
   parameter int ROWS = 12
 ) (
@@ -7,15 +9,10 @@ module teq_csa_tree #(
   output logic [WIDTH-1:0] carry
 );
 
-  // rows left after one level of 4:2 compressors, with a 3:2 on a remainder of three
-  function automatic int rows_after(int count);
-    return 2 * (count / 4) + ((count % 4 == 3) ? 2 : count % 4);
-  endfunction
-
   function automatic int rows_at(int level);
     int count = ROWS;
     for (int step = 0; step < level; step++) begin
-      count = rows_after(count);
+      count = csa_rows_after(count);
     end
     return count;
   endfunction

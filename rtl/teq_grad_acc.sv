@@ -1,4 +1,6 @@
-module teq_grad_acc #(
+module teq_grad_acc
+  import teq_pkg::*;
+#(
   parameter int PRODUCT_WIDTH = 20,
   parameter int ACC_WIDTH = 29,
   parameter int STEP_BASE = 8,
@@ -9,7 +11,7 @@ module teq_grad_acc #(
   input  logic [1:0][PRODUCT_WIDTH-1:0] product_carry,
   input  logic first,
   input  logic last,
-  input  logic [15:0] step_onehot,
+  input  logic [STEPS-1:0] step_onehot,
   output logic [ACC_WIDTH-STEP_BASE-1:0] coarse
 );
 

@@ -32,15 +32,11 @@ module teq_tap_slice
   input  logic [1:0][ERROR_WIDTH-1:0] error,
   input  logic acc_first,
   input  logic acc_last,
-  input  logic [15:0] step_onehot,
+  input  logic [STEPS-1:0] step_onehot,
   input  logic [STEP_WIDTH-1:0] update_step,
   input  logic update
 );
 
-  logic [1:0][FIR_PRODUCT_WIDTH-1:0] mul_sum;
-  logic [1:0][FIR_PRODUCT_WIDTH-1:0] mul_carry;
-  logic [1:0][EQ_GRAD_WIDTH-1:0] grad_mul_sum;
-  logic [1:0][EQ_GRAD_WIDTH-1:0] grad_mul_carry;
   logic [1:0][EQ_GRAD_WIDTH-1:0] grad_sum;
   logic [1:0][EQ_GRAD_WIDTH-1:0] grad_carry;
   logic [EQ_ACC_WIDTH-EQ_STEP_BASE-1:0] coarse;
@@ -71,26 +67,23 @@ module teq_tap_slice
     .A_WIDTH(SAMPLE_WIDTH),
     .B_WIDTH(EQ_TAP_WIDTH)
   ) u_mul_lane0 (
+    .clk(clk),
     .a(sample_lane0),
     .b(tap),
-    .sum(mul_sum[0]),
-    .carry(mul_carry[0])
+    .sum(product_sum[0]),
+    .carry(product_carry[0])
   );
 
   teq_csa_mult #(
     .A_WIDTH(SAMPLE_WIDTH),
     .B_WIDTH(EQ_TAP_WIDTH)
   ) u_mul_lane1 (
+    .clk(clk),
     .a(sample_lane1),
     .b(tap),
-    .sum(mul_sum[1]),
-    .carry(mul_carry[1])
+    .sum(product_sum[1]),
+    .carry(product_carry[1])
   );
-
-  always_ff @(posedge clk) begin
-    product_sum <= mul_sum;
-    product_carry <= mul_carry;
-  end
 
   // gradient history
   always_ff @(posedge gated_clk) begin
@@ -104,26 +97,23 @@ module teq_tap_slice
     .A_WIDTH(SAMPLE_WIDTH),
     .B_WIDTH(ERROR_WIDTH)
   ) u_grad_lane0 (
+    .clk(gated_clk),
     .a(grad_sample_lane0),
     .b(error[0]),
-    .sum(grad_mul_sum[0]),
-    .carry(grad_mul_carry[0])
+    .sum(grad_sum[0]),
+    .carry(grad_carry[0])
   );
 
   teq_csa_mult #(
     .A_WIDTH(SAMPLE_WIDTH),
     .B_WIDTH(ERROR_WIDTH)
   ) u_grad_lane1 (
+    .clk(gated_clk),
     .a(grad_sample_lane1),
     .b(error[1]),
-    .sum(grad_mul_sum[1]),
-    .carry(grad_mul_carry[1])
+    .sum(grad_sum[1]),
+    .carry(grad_carry[1])
   );
-
-  always_ff @(posedge gated_clk) begin
-    grad_sum <= grad_mul_sum;
-    grad_carry <= grad_mul_carry;
-  end
 
   // The equalizer steps against its gradient, so the accumulator sums -G.
   teq_grad_acc #(

@@ -1,9 +1,11 @@
-module teq_tap_step #(
+module teq_tap_step
+  import teq_pkg::*;
+#(
   parameter int MOVE_WIDTH = 21,
   parameter int TAP_WIDTH = 12
 ) (
   input  logic [MOVE_WIDTH-1:0] coarse,
-  input  logic [3:0] step,
+  input  logic [STEP_WIDTH-1:0] step,
   input  logic [TAP_WIDTH-1:0] tap,
   output logic [TAP_WIDTH-1:0] stepped
 );

@@ -30,15 +30,11 @@ module teq_tgt_slice
   input  logic [1:0][ERROR_WIDTH-1:0] error,
   input  logic acc_first,
   input  logic acc_last,
-  input  logic [15:0] step_onehot,
+  input  logic [STEPS-1:0] step_onehot,
   input  logic [STEP_WIDTH-1:0] update_step,
   input  logic update
 );
 
-  logic [1:0][TGT_PRODUCT_WIDTH-1:0] mul_sum;
-  logic [1:0][TGT_PRODUCT_WIDTH-1:0] mul_carry;
-  logic [1:0][TGT_GRAD_WIDTH-1:0] grad_mul_sum;
-  logic [1:0][TGT_GRAD_WIDTH-1:0] grad_mul_carry;
   logic [1:0][TGT_GRAD_WIDTH-1:0] grad_sum;
   logic [1:0][TGT_GRAD_WIDTH-1:0] grad_carry;
   logic [TGT_ACC_WIDTH-TGT_STEP_BASE-1:0] coarse;
@@ -67,26 +63,23 @@ module teq_tgt_slice
     .A_WIDTH(TGT_TAP_WIDTH),
     .B_WIDTH(REF_WIDTH)
   ) u_mul_lane0 (
+    .clk(gated_clk),
     .a(tap),
     .b(ref_lane0),
-    .sum(mul_sum[0]),
-    .carry(mul_carry[0])
+    .sum(product_sum[0]),
+    .carry(product_carry[0])
   );
 
   teq_csa_mult #(
     .A_WIDTH(TGT_TAP_WIDTH),
     .B_WIDTH(REF_WIDTH)
   ) u_mul_lane1 (
+    .clk(gated_clk),
     .a(tap),
     .b(ref_lane1),
-    .sum(mul_sum[1]),
-    .carry(mul_carry[1])
+    .sum(product_sum[1]),
+    .carry(product_carry[1])
   );
-
-  always_ff @(posedge gated_clk) begin
-    product_sum <= mul_sum;
-    product_carry <= mul_carry;
-  end
 
   // gradient history
   always_ff @(posedge gated_clk) begin
@@ -100,26 +93,23 @@ module teq_tgt_slice
     .A_WIDTH(REF_WIDTH),
     .B_WIDTH(ERROR_WIDTH)
   ) u_grad_lane0 (
+    .clk(gated_clk),
     .a(grad_ref_lane0),
     .b(error[0]),
-    .sum(grad_mul_sum[0]),
-    .carry(grad_mul_carry[0])
+    .sum(grad_sum[0]),
+    .carry(grad_carry[0])
   );
 
   teq_csa_mult #(
     .A_WIDTH(REF_WIDTH),
     .B_WIDTH(ERROR_WIDTH)
   ) u_grad_lane1 (
+    .clk(gated_clk),
     .a(grad_ref_lane1),
     .b(error[1]),
-    .sum(grad_mul_sum[1]),
-    .carry(grad_mul_carry[1])
+    .sum(grad_sum[1]),
+    .carry(grad_carry[1])
   );
-
-  always_ff @(posedge gated_clk) begin
-    grad_sum <= grad_mul_sum;
-    grad_carry <= grad_mul_carry;
-  end
 
   // block sum H
   teq_grad_acc #(

@@ -8,6 +8,9 @@ STRIP_SCAN_OUT := perl -0pe ' \
 		$$ports =~ s{\s*,\s*scan_out\b|\bscan_out\s*,\s*}{}; "$$head$$ports$$tail"/se; \
 		s/\boutput\s+\[7:0\]\s+scan_out\s*;/wire [7:0] scan_out;/'
 
+# cells without function, which the checker drops
+PHYSICAL_CELLS := TAPCELL_|FILLER|DECAP|sg13g2_fill_|sg13g2_decap_
+
 # prove $(2) against the rtl in $(1)
 define prove_netlist
 	@echo "equiv $(KIT): $(2) in $(1)"
@@ -22,6 +25,9 @@ define prove_netlist
 	@sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBERTY)))|" tools/equiv.yaml > $(1)/job.yaml
 	@cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status; }
+	@dropped=$$(grep -o 'instances dropped: [0-9]* in the golden, [0-9]* in the candidate' $(1)/eqcheck.out | awk '{print $$3 + $$7}'); \
+		physical=$$(grep -c -E '^\s*($(PHYSICAL_CELLS))\S* ' $(1)/in/netlist.v); \
+		[ "$${dropped:-0}" -eq "$$physical" ] || { echo "equiv: $${dropped:-0} instances dropped, but only $$physical are physical cells"; exit 1; }
 endef
 
 EQUIV_DIR := $(KIT_BUILD)/equiv

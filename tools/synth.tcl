@@ -30,6 +30,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n hresetn}
 
+# the floorplan guides these modules by instance path, so their logic cells keep it in their names
+set_keep_hierarchy {teq_core teq_regs teq_train teq_input teq_refpath teq_tap_slice teq_tgt_slice teq_sum teq_output}
+
 read_rtl -top teq {*}$sources
 read_sdc -read_dir /opt/signoff constraints/teq_func.sdc
 
@@ -39,4 +42,4 @@ report_results > $out/results.txt
 report_estimate > $out/estimate.txt
 report_cell_usage > $out/cells.txt
 write_register_record $out/registers.tsv
-write_netlist $out/teq.v
+write_netlist -flat -paths $out/teq.v

@@ -5,6 +5,7 @@ export KIT
 
 BUILD := build
 KIT_BUILD := $(BUILD)/$(KIT)
+CI_DIR := $(BUILD)/ci
 
 .PHONY: all
 all: place
@@ -12,3 +13,17 @@ all: place
 .DELETE_ON_ERROR:
 
 include $(sort $(wildcard tools/*.mk))
+
+# checks of every landing: rtl and bench of both levels, then each kit through global placement
+.PHONY: ci ci-kit
+ci:
+	signoff run signoff/teq_asap7.toml --only lock,design,bench --out $(CI_DIR)/asap7/function
+	signoff run signoff/teq_ihp.toml --only lock,design,bench --out $(CI_DIR)/ihp/function
+	$(MAKE) ci-kit KIT=asap7
+	$(MAKE) ci-kit KIT=ihp
+
+ci-kit:
+	$(MAKE) synth floorplan place
+	$(MAKE) equiv-placed
+	signoff run signoff/teq_$(KIT).toml --early $(KIT_BUILD)/layout/place.def --out $(CI_DIR)/$(KIT)/early
+	$(MAKE) check-floorplan check-floorplan-cases

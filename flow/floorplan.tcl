@@ -77,14 +77,10 @@ foreach name $top_pins {
     set x [expr {$x - $pin_pitch_vertical}]
 }
 
-# The north strip holds the fabric interface and the output register, and
-# the reference pins sit midway along the reference column below it.
-set north_strip_share 0.12
-
 # The reference leaves on the east edge on the same tracks as it enters on
 # the west edge, so that abutted instances join pin to pin.
 set reference_in [concat [bus_pins ref_in_data*] ref_in_start]
-set y [expr {($notch_height + $height * (1 - $north_strip_share)) / 2 - [llength $reference_in] * $pin_pitch_horizontal / 2}]
+set y [expr {($notch_height + $height) / 2 - [llength $reference_in] * $pin_pitch_horizontal / 2}]
 foreach name $reference_in {
     set y_track [track_near $pin_layer_horizontal y $y]
     place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y_track] -force_to_die_boundary

@@ -20,10 +20,13 @@ set slvt_pattern ""
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set die_width 810.24
-set die_height 1220.94
-set notch_width 202.56
-set notch_height 245.70
+# The routed cells (648,600 um2: 567,900 from synthesis, 14% more for scan,
+# repair and the tree) fill 58% of the 1,120,700 um2 of rows outside the
+# notch.
+set die_width 898.56
+set die_height 1353.24
+set notch_width 224.64
+set notch_height 272.16
 set core_margin 7.56
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -67,7 +70,7 @@ set strap_layers {Metal5 TopMetal1}
 set strap_width(Metal5) 1.40
 set strap_spacing(Metal5) 2.38
 set strap_pitch(Metal5) 75.6
-set strap_offset(Metal5) 20.09
+set strap_offset(Metal5) 20.79
 set strap_width(TopMetal1) 4.0
 set strap_spacing(TopMetal1) 4.0
 set strap_pitch(TopMetal1) 72.96

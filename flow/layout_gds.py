@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -19,6 +20,8 @@ config = options.lefdef_config
 config.lef_files = files["lef"]
 config.macro_layout_files = files["gds"]
 config.macro_resolution_mode = 0
+if config.map_file and not os.path.isabs(config.map_file):
+    config.map_file = os.path.join(os.path.dirname(files["tech"][0]), config.map_file)
 config.read_lef_with_def = False
 
 layout = pya.Layout()

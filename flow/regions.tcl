@@ -2,9 +2,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # A region closes its boxes to every cell outside its group, so each box is
-# sized from its group's cell area at the fill below, and the channels left
-# between the boxes take the control logic, the glue and the buffers.
-set region_fill 0.58
+# sized from its group's cell area at this fill. The rest of the rows takes
+# the control logic, the glue, and the buffers of repair and the tree.
+set region_fill 0.62
 
 proc snap_x {x} {
     global site_width
@@ -46,22 +46,18 @@ proc make_region {name boxes patterns} {
     $region setRegionType INCLUSIVE
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        odb::dbBox_create $region [expr {round([snap_x $x0] * $dbu)}] [expr {round([snap_y $y0] * $dbu)}] \
-            [expr {round([snap_x $x1] * $dbu)}] [expr {round([snap_y $y1] * $dbu)}]
+        set box [list [snap_x $x0] [snap_y $y0] [snap_x $x1] [snap_y $y1]]
+        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+        puts [format "region %-10s %5d instances in %s" $name [llength $insts] $box]
     }
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "region %-10s %5d instances, boxes %s" $name [llength $insts] $boxes]
 }
 
-proc tap_patterns {first last} {
-    set patterns {}
-    for {set k $first} {$k <= $last} {incr k} {
-        lappend patterns "u_core\[./\]gen_tap\\\[$k\\\]\[./\]*"
-    }
-    return $patterns
+proc tap_pattern {tap} {
+    return "u_core\[./\]gen_tap\\\[$tap\\\]\[./\]*"
 }
 
 set tap_count 0
@@ -71,67 +67,98 @@ foreach inst [$block getInsts] {
     }
 }
 if {$tap_count < 4} { fail "regions: found $tap_count tap slices" }
+set tap_area [group_area [list [tap_pattern 0]]]
+
+# The guides need the cells of each slice named by its path, not only its
+# registers.
+set logic 0
+foreach inst [matching_insts [list [tap_pattern 0]]] {
+    if {![[$inst getMaster] isSequential]} { incr logic }
+}
+if {$logic == 0} { fail "regions: no logic cell of tap 0 carries its module's path in its name" }
 
 set west $margin_x
 set east [expr {$die_width - $margin_x}]
 set south $margin_y
 set north [expr {$die_height - $margin_y}]
-set array_west [expr {$notch_width + $margin_x}]
 set array_south [expr {$notch_height + $margin_y}]
+
+# north strip: the fabric interface and the channel in the west half, the
+# output rounding and the fft register in the east half
+set half [expr {$die_width / 2}]
+set fabric {u_ahb[./]* u_link[./]*}
+set output {u_core[./]u_out[./]*}
+set depth [expr {max([group_area $fabric], [group_area $output]) / $region_fill / ($half - $west)}]
+set array_north [snap_y [expr {$north - $depth}]]
+make_region fabric [list [list $west $array_north $half $north]] $fabric
+make_region output [list [list $half $array_north $east $north]] $output
+
+# The reference column stands on the notch, at least as wide as the notch,
+# and holds the reference register, the delay line and the target slices.
+set reference {u_core[./]u_ref[./]* u_core[./]gen_tgt[[]*}
+set height [expr {$array_north - $array_south}]
+set array_west [snap_x [expr {max($notch_width + $margin_x, $west + [group_area $reference] / $region_fill / $height)}]]
+make_region reference [list [list $west $array_south $array_west $array_north]] $reference
+
+# The strip right of the notch takes the input registers, the history head
+# and as many of the first taps as it holds at the same fill.
+set input {u_core[./]u_input[./]*}
+set strip_west [expr {$notch_width + $margin_x}]
+set strip_height [expr {$notch_height - $south}]
+set area [group_area $input]
+set first 0
+while {$first < $tap_count && ($area + $tap_area) / $region_fill / $strip_height <= $east - $strip_west} {
+    set area [expr {$area + $tap_area}]
+    lappend input [tap_pattern $first]
+    incr first
+}
+make_region input [list [list $strip_west $south [expr {$strip_west + $area / $region_fill / $strip_height}] $notch_height]] $input
+
+# The spine parts the two columns of slices. Its middle holds the sum tree
+# and the error node, in two halves about the array's centre, where the
+# training clock gate ends the clock trunk. The rest of the spine takes the
+# training control, the register file and the glue, which join no region.
+set sum {u_core[./]u_sum[./]*}
+set free [expr {[group_area {u_core[./]u_train[./]* u_core[./]u_regs[./]*}] + [group_area $sum]}]
+set spine [expr {$free / $region_fill / $height}]
 set middle [expr {($array_west + $east) / 2}]
+set centre [expr {($array_south + $array_north) / 2}]
+set sum_height [expr {[group_area $sum] / $region_fill / $spine / 2}]
+set gap [expr {2 * $row_height}]
+set centre [snap_y $centre]
+make_region sum [list \
+    [list [expr {$middle - $spine / 2}] [expr {$centre - $gap / 2 - $sum_height}] [expr {$middle + $spine / 2}] [expr {$centre - $gap / 2}]] \
+    [list [expr {$middle - $spine / 2}] [expr {$centre + $gap / 2}] [expr {$middle + $spine / 2}] [expr {$centre + $gap / 2 + $sum_height}]]] $sum
 
-# north strip
-set patterns {u_ahb[./]* u_link[./]*}
-set depth [expr {[group_area $patterns] / $region_fill / ($die_width / 2 - $west)}]
-make_region fabric [list [list $west [expr {$north - $depth}] [expr {$die_width / 2}] $north]] $patterns
-set patterns {u_core[./]u_out[./]*}
-set depth [expr {[group_area $patterns] / $region_fill / ($east - $die_width / 2)}]
-make_region output [list [list [expr {$die_width / 2}] [expr {$north - $depth}] $east $north]] $patterns
-set strip_south [expr {$die_height * (1 - $north_strip_share)}]
-
-# reference column above the notch
-set patterns {u_core[./]u_ref[./]* u_core[./]gen_tgt[[]*}
-set depth [expr {[group_area $patterns] / $region_fill / ($array_west - $west)}]
-make_region reference [list [list $west $array_south $array_west [expr {$array_south + $depth}]]] $patterns
-
-# Taps 0 and 1 form the first slice group and share the strip right of the
-# notch with the input registers and the history head.
-set first_group 2
-set patterns [concat {u_core[./]u_input[./]*} [tap_patterns 0 [expr {$first_group - 1}]]]
-set length [expr {[group_area $patterns] / $region_fill / ($notch_height - $south)}]
-if {$array_west + $length > $east} { fail "regions: the input strip needs [format %.1f $length] um" }
-make_region input [list [list $array_west $south [expr {$array_west + $length}] $notch_height]] $patterns
-
-# The sum tree and the error node sit at the array's centre, in a spine
-# that parts the two columns of slices.
-set spine_share 0.16
-set spine [expr {$spine_share * ($east - $array_west)}]
-set patterns {u_core[./]u_sum[./]*}
-set height [expr {[group_area $patterns] / $region_fill / $spine}]
-set centre [expr {($array_south + $strip_south) / 2}]
-make_region sum [list [list [expr {$middle - $spine / 2}] [expr {$centre - $height / 2}] \
-    [expr {$middle + $spine / 2}] [expr {$centre + $height / 2}]]] $patterns
-
-# The other groups take one band of the array each, ordered from south to
-# north along the sample history. A band holds two taps side by side and
-# the side of the first tap alternates, so the history runs on unbroken.
-set bands [expr {($tap_count - $first_group + 1) / 2}]
-set pitch [expr {($strip_south - $array_south) / $bands}]
+# The other taps follow the sample history in bands from south to north,
+# two to a band, one on each side of the spine. The side of the first tap
+# alternates from band to band, so the history runs on unbroken.
 set side [expr {$middle - $spine / 2 - $array_west}]
+set band_height [expr {$tap_area / $region_fill / $side}]
+set bands [expr {($tap_count - $first + 1) / 2}]
+set pitch [expr {$height / $bands}]
+if {$band_height > $pitch} { fail "regions: bands of [format %.1f $band_height] um do not fit in [format %.1f $height] um" }
 for {set band 0} {$band < $bands} {incr band} {
-    set y0 [expr {$array_south + $band * $pitch}]
-    set lower [expr {$first_group + 2 * $band}]
-    set upper [expr {$lower + 1}]
-    set height [expr {[group_area [tap_patterns $lower $lower]] / $region_fill / $side}]
-    set west_box [list $array_west $y0 [expr {$middle - $spine / 2}] [expr {$y0 + $height}]]
-    set east_box [list [expr {$middle + $spine / 2}] $y0 $east [expr {$y0 + $height}]]
-    if {$band % 2} {
-        set boxes [list $east_box $west_box]
-    } else {
-        set boxes [list $west_box $east_box]
-    }
-    make_region tap$lower [list [lindex $boxes 0]] [tap_patterns $lower $lower]
-    if {$upper < $tap_count} {
-        make_region tap$upper [list [lindex $boxes 1]] [tap_patterns $upper $upper]
+    set y0 [expr {$array_south + $band * $pitch + ($pitch - $band_height) / 2}]
+    set y1 [expr {$y0 + $band_height}]
+    set west_box [list $array_west $y0 [expr {$middle - $spine / 2}] $y1]
+    set east_box [list [expr {$middle + $spine / 2}] $y0 $east $y1]
+    set boxes [expr {$band % 2 ? [list $east_box $west_box] : [list $west_box $east_box]}]
+    foreach tap [list [expr {$first + 2 * $band}] [expr {$first + 2 * $band + 1}]] box $boxes {
+        if {$tap < $tap_count} { make_region tap$tap [list $box] [list [tap_pattern $tap]] }
     }
 }
+
+# The gated and the free branches share the trunk down to the gate.
+set gate [matching_insts {u_core[./]u_cg[./]*}]
+set gate [lindex [lmap inst $gate { expr {[[$inst getMaster] isSequential] || [string match *GCLK* [lmap term [[$inst getMaster] getMTerms] {$term getName}]] ? $inst : [continue]} }] 0]
+if {$gate eq ""} { fail "regions: the training clock gate is missing" }
+set x [expr {round([snap_x $middle] * $dbu)}]
+set y [expr {round(($centre - $gap / 2) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} { $gate setOrient [$row getOrient] }
+}
+$gate setLocation $x $y
+$gate setPlacementStatus FIRM
+puts "clock gate [plain_name $gate] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"

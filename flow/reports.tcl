@@ -105,10 +105,10 @@ proc report_utilization {} {
 
 # registers that end each pipeline stage
 set stage_endpoints {
-    MUL {u_core.gen_tap*.u_tap.pr*/D}
-    SUM1 {u_core.u_sum.s*/D}
-    GMUL {u_core.gen_tap*.u_tap.acc*/D}
-    ACC {u_core.gen_tap*.u_tap.w*/D}
+    MUL {u_core.gen_t*.u_t*.u_mul_lane*/D}
+    SUM1 {u_core.u_sum.*_low*/D u_core.u_sum.gen_lane*/D}
+    GMUL {u_core.gen_t*.u_t*.u_grad_lane*/D}
+    ACC {u_core.gen_t*.u_t*.u_acc.total*/D}
 }
 
 proc report_stage {stage} {

@@ -6,10 +6,12 @@ set results $::env(RESULTS)
 
 # The die is sized so that the routed design fills 58% of the rows outside
 # the notch. Placement has the scan flops and the design repair but not yet
-# the clock tree and the timing repair, which add 4 to 8% of cell area, so
-# the placed design must lie between 52% and 58%.
-set utilization_band {52.0 58.0}
-set scan_enable_fanout 40
+# the clock tree and its hold buffers, which add 1 to 3% of cell area, so
+# the placed design must lie between 54% and 58%.
+set utilization_band {54.0 58.0}
+# scan_en must reach the scan flops through a tree, each of whose nets
+# stays within the kit's fanout limit (IHP) or 64 loads (ASAP7, which has none)
+set scan_enable_fanout [expr {$kit eq "ihp" ? 8 : 64}]
 
 set passed 0
 set failed 0

@@ -32,7 +32,7 @@ finish: $(LAYOUT_DIR)/final.gds
 # A stage is redone when the content of one of its inputs changes, not its
 # time stamp: the digest file is rewritten only when the digests differ.
 define layout_stage
-$(LAYOUT_DIR)/$(1).inputs: FORCE
+$(LAYOUT_DIR)/$(1).inputs: $$(layout_inputs.$(1)) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(layout_inputs.$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] port_timing.tcl]
+source $root/constraints/$kit.tcl
+set corner $::env(CORNER)
+
+read_lef $::env(MACRO_LEF)
+read_liberty $::env(VIEW)
+read_verilog $::env(WRAPPER)
+link_design teq_view
+
+# the same clocks, modes and loads as the macro was timed with
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_load $port_load [all_outputs]
+
+measure_ports $::env(OUT)/view_$corner.tsv

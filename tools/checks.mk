@@ -1,0 +1,212 @@
+# project checks beside sign-off: four-state reset, scan flush, hand-off views and the two-instance row
+
+CHECKS_DIR := $(BUILD)/checks/$(KIT)
+CHECKS_THREADS := 4
+CHECKS_JSON := designs/teq_$(KIT).json
+CHECKS_LAYOUT := $(KIT_BUILD)/layout
+CHECKS_RTL = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(CHECKS_JSON))
+CHECKS_PERIODS = $(shell python3 -c 'import json, sys; \
+	print(*(round(1000 * clock["period_ns"]) for clock in json.load(open(sys.argv[1]))["clocks"]))' $(CHECKS_JSON))
+
+# Zero-delay four-state runs of the simulator. The run scripts add the top
+# module's name, the source list and the plusargs.
+CHECKS_SIM := poppy sim --threads 1 --build-threads $(CHECKS_THREADS) --seed 1 -nospecify --top
+
+CHECKS_LAYOUT_TOOL := laypnr -exit
+CHECKS_LAYOUT_ENV = KIT=$(KIT) THREADS=$(CHECKS_THREADS)
+
+ifeq ($(KIT),asap7)
+CHECKS_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECKS_MODEL_SOURCES := $(addprefix $(CHECKS_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v empty.v)
+CHECKS_MODEL_OPTIONS := --rename _ASAP7_75t_R:_ASAP7_75t_L,_ASAP7_75t_SL
+CHECKS_SCAN_PINS := SI SE
+CHECKS_SHIFT_PS := 10000
+VIEW_CORNERS := SS TT FF
+FLAT_CORNERS := SS FF
+else
+CHECKS_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECKS_MODEL_SOURCES := $(CHECKS_MODEL_DIR)/sg13g2_stdcell.v $(CHECKS_MODEL_DIR)/sg13g2_udp.v
+CHECKS_MODEL_OPTIONS :=
+CHECKS_SCAN_PINS := SCD SCE
+CHECKS_SHIFT_PS := 40000
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+endif
+
+.PHONY: checks reset-x reset-x-synth reset-x-final reset-x-cases scan-flush scan-flush-cases \
+	views views-cases flat-two flat-two-cases handoff
+
+checks: reset-x reset-x-cases reset-x-synth reset-x-final scan-flush scan-flush-cases views views-cases flat-two flat-two-cases
+
+# cell models with delayed flop outputs
+$(CHECKS_DIR)/models/models.txt: tests/scan_flush/cell_models.py $(CHECKS_MODEL_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 tests/scan_flush/cell_models.py --out $(@D) $(CHECKS_MODEL_OPTIONS) $(CHECKS_MODEL_SOURCES) > $@.new
+	mv $@.new $@
+
+# four-state reset: $(1) run folder, $(2) design sources
+define reset_x_run
+	@mkdir -p $(1)
+	@{ echo tests/reset_x/teq_reset_x_tb.sv; printf '%s\n' $(2); sed 's/^/-v /' $(CHECKS_DIR)/models/models.txt; } > $(1)/sources.f
+	@echo "reset_x: $(1)"
+	@bash tests/reset_x/run_reset_x.sh $(1) $(1)/sources.f $(word 1,$(CHECKS_PERIODS)) $(word 2,$(CHECKS_PERIODS)) $(CHECKS_SIM)
+endef
+
+RESET_X_SYNTH ?= $(KIT_BUILD)/synth/teq.v
+RESET_X_FINAL ?= $(CHECKS_LAYOUT)/final.v
+
+reset-x: $(CHECKS_DIR)/models/models.txt
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x/rtl,$(CHECKS_RTL))
+
+reset-x-synth: $(CHECKS_DIR)/models/models.txt
+	@test -s $(RESET_X_SYNTH) || { echo "reset_x: no netlist $(RESET_X_SYNTH) (make synth)"; exit 1; }
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x/synth,$(RESET_X_SYNTH))
+
+reset-x-final: $(CHECKS_DIR)/models/models.txt
+	@test -s $(RESET_X_FINAL) || { echo "reset_x: no netlist $(RESET_X_FINAL) (make finish)"; exit 1; }
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x/final,$(RESET_X_FINAL))
+
+# Each case edits rtl/teq_NAME.sv, named by the case file, in a copy. The
+# check must fail on every one.
+reset-x-cases: $(CHECKS_DIR)/models/models.txt
+	@for case in tests/cases/reset_x_*.sed; do \
+		name=$$(basename $$case .sed); module=$${name#reset_x_}; module=$${module%%_*}; \
+		dir=$(CHECKS_DIR)/reset_x/$$name; mkdir -p $$dir; \
+		sed -f $$case rtl/teq_$$module.sv > $$dir/teq_$$module.sv; \
+		if cmp -s rtl/teq_$$module.sv $$dir/teq_$$module.sv; then echo "$$case: changes nothing in rtl/teq_$$module.sv"; exit 1; fi; \
+		{ echo tests/reset_x/teq_reset_x_tb.sv; printf '%s\n' $(CHECKS_RTL) | sed "s|^rtl/teq_$$module.sv$$|$$dir/teq_$$module.sv|"; \
+			sed 's/^/-v /' $(CHECKS_DIR)/models/models.txt; } > $$dir/sources.f; \
+		if bash tests/reset_x/run_reset_x.sh $$dir $$dir/sources.f $(word 1,$(CHECKS_PERIODS)) $(word 2,$(CHECKS_PERIODS)) \
+			$(CHECKS_SIM) > $$dir/result.txt 2>&1; then \
+			echo "$$case: the check passed a bad input"; cat $$dir/result.txt; exit 1; \
+		else \
+			echo "$$case: rejected as it must be"; grep -m 2 'unknown:' $$dir/result.txt; \
+		fi; \
+	done
+
+# scan flush through every chain of the stitched netlist
+SCAN_NETLIST ?= $(CHECKS_LAYOUT)/final.v
+SCAN_REPORT ?= $(CHECKS_LAYOUT)/place.log
+SCAN_DIR := $(CHECKS_DIR)/scan_flush
+
+scan-flush: $(CHECKS_DIR)/models/models.txt
+	@bash tests/scan_flush/run_scan_flush.sh $(SCAN_DIR)/netlist $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_SHIFT_PS) \
+		$(CHECKS_SCAN_PINS) $(CHECKS_DIR)/models/models.txt $(CHECKS_SIM)
+
+scan-flush-cases: $(CHECKS_DIR)/models/models.txt
+	@test -s $(SCAN_DIR)/netlist/chains.txt || { echo "scan_flush: run make scan-flush first"; exit 1; }
+	@mkdir -p $(SCAN_DIR)/rewire
+	@python3 tests/cases/scan_flush_rewire.py $(SCAN_NETLIST) $(SCAN_DIR)/netlist/chains.txt \
+		$(word 1,$(CHECKS_SCAN_PINS)) $(SCAN_DIR)/rewire/teq.v
+	@if bash tests/scan_flush/run_scan_flush.sh $(SCAN_DIR)/rewire $(SCAN_DIR)/rewire/teq.v $(SCAN_REPORT) \
+		$(CHECKS_SHIFT_PS) $(CHECKS_SCAN_PINS) $(CHECKS_DIR)/models/models.txt $(CHECKS_SIM) > $(SCAN_DIR)/rewire/result.txt 2>&1; then \
+		echo "tests/cases/scan_flush_rewire.py: the check passed a broken chain"; cat $(SCAN_DIR)/rewire/result.txt; exit 1; \
+	else \
+		echo "tests/cases/scan_flush_rewire.py: rejected as it must be"; grep 'FAIL' $(SCAN_DIR)/rewire/result.txt; \
+	fi
+
+# hand-off views of the routed macro
+HANDOFF_DIR := $(CHECKS_DIR)/handoff
+HANDOFF_DB ?= $(CHECKS_LAYOUT)/finish.odb
+HANDOFF_DEF ?= $(CHECKS_LAYOUT)/final.def
+HANDOFF_NETLIST ?= $(CHECKS_LAYOUT)/final.v
+HANDOFF_SCRIPTS := handoff/setup.tcl flow/$(KIT).tcl
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/teq_$(KIT)_$(corner).lib)
+
+handoff: $(HANDOFF_DIR)/teq.lef $(HANDOFF_DIR)/teq.spef $(VIEW_LIBS)
+
+$(HANDOFF_DIR)/teq.spef: $(HANDOFF_DB) handoff/extract.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(CHECKS_LAYOUT_ENV) DATABASE=$(HANDOFF_DB) SPEF=$@ $(CHECKS_LAYOUT_TOOL) handoff/extract.tcl > $(@D)/extract.log 2>&1 \
+		|| { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/teq.lef: $(HANDOFF_DB) $(HANDOFF_DEF) handoff/abstract.tcl handoff/abstract_outline.py $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(CHECKS_LAYOUT_ENV) DATABASE=$(HANDOFF_DB) LEF=$(@D)/abstract.lef $(CHECKS_LAYOUT_TOOL) handoff/abstract.tcl \
+		> $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
+	python3 handoff/abstract_outline.py $(@D)/abstract.lef $(HANDOFF_DEF) $@
+
+# Views are written from the functional constraints less the driving cells,
+# since a driving cell on the clock port would enter every arc.
+$(HANDOFF_DIR)/sdc/teq_func.sdc: constraints/teq_func.sdc constraints/$(KIT).tcl
+	@mkdir -p $(@D)
+	cp constraints/$(KIT).tcl $(@D)/
+	grep -v '^[[:space:]]*set_driving_cell' constraints/teq_func.sdc > $@
+	@! grep -q set_driving_cell $@
+
+$(HANDOFF_DIR)/teq_view.v: $(HANDOFF_NETLIST) handoff/wrappers.py
+	python3 handoff/wrappers.py view $(HANDOFF_NETLIST) teq $@
+
+$(HANDOFF_DIR)/teq_pair.v: $(HANDOFF_NETLIST) handoff/wrappers.py
+	python3 handoff/wrappers.py pair $(HANDOFF_NETLIST) teq $@
+
+# each corner in a session of its own, with only its Liberty loaded
+$(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/teq.spef $(HANDOFF_DIR)/sdc/teq_func.sdc \
+		handoff/timing_view.tcl handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
+	$(CHECKS_LAYOUT_ENV) CORNER=$* OUT=$(@D) DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_DIR)/teq.spef \
+		VIEW_SDC=$(HANDOFF_DIR)/sdc/teq_func.sdc $(CHECKS_LAYOUT_TOOL) handoff/timing_view.tcl > $(@D)/view_$*.log 2>&1 \
+		|| { tail -5 $(@D)/view_$*.log; rm -f $@; exit 1; }
+	@test -s $(@D)/macro_$*.tsv
+
+# view of one corner against the macro: $(1) view, $(2) macro table, $(3) corner, $(4) folder
+view_check = { $(CHECKS_LAYOUT_ENV) CORNER=$(3) OUT=$(4) VIEW=$(1) WRAPPER=$(HANDOFF_DIR)/teq_view.v \
+	MACRO_LEF=$(HANDOFF_DIR)/teq.lef $(CHECKS_LAYOUT_TOOL) handoff/check_view.tcl > $(4)/check_$(3).log 2>&1 \
+	|| { tail -5 $(4)/check_$(3).log; false; }; } \
+	&& python3 handoff/compare_views.py --corner $(3) --skip rst_n $(2) $(4)/view_$(3).tsv
+
+# rst_n is an asynchronous input bounded by a maximum delay that ignores
+# clock latency, which a Liberty arc cannot state, so its arcs are left out.
+views: $(VIEW_LIBS) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef handoff/check_view.tcl handoff/compare_views.py
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+		$(call view_check,$(HANDOFF_DIR)/teq_$(KIT)_$$corner.lib,$(HANDOFF_DIR)/macro_$$corner.tsv,$$corner,$(HANDOFF_DIR)) \
+			|| failed=1; \
+	done; exit $$failed
+
+# The view of the second corner, held to the macro's timing at the first,
+# stands for a view that does not belong to its macro and must fail.
+VIEW_CASE_DIR := $(HANDOFF_DIR)/other_corner
+VIEW_CASE_CORNERS := $(wordlist 1,2,$(VIEW_CORNERS))
+
+views-cases: $(VIEW_LIBS) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef
+	@mkdir -p $(VIEW_CASE_DIR)
+	@if $(call view_check,$(HANDOFF_DIR)/teq_$(KIT)_$(word 2,$(VIEW_CASE_CORNERS)).lib,$(HANDOFF_DIR)/macro_$(word 1,$(VIEW_CASE_CORNERS)).tsv,$(word 2,$(VIEW_CASE_CORNERS)),$(VIEW_CASE_DIR)) \
+		> $(VIEW_CASE_DIR)/result.txt 2>&1; then \
+		echo "views-cases: the $(word 2,$(VIEW_CASE_CORNERS)) view passed against the $(word 1,$(VIEW_CASE_CORNERS)) macro"; \
+		cat $(VIEW_CASE_DIR)/result.txt; exit 1; \
+	elif grep -q '^views: .*: FAIL$$' $(VIEW_CASE_DIR)/result.txt; then \
+		echo "views-cases: the $(word 2,$(VIEW_CASE_CORNERS)) view rejected against the $(word 1,$(VIEW_CASE_CORNERS)) macro as it must be"; \
+		grep -c 'FAIL:' $(VIEW_CASE_DIR)/result.txt | sed 's/$$/ arcs off/'; grep -m 3 'FAIL:' $(VIEW_CASE_DIR)/result.txt; \
+	else \
+		echo "views-cases: the check failed without judging the view"; tail -5 $(VIEW_CASE_DIR)/result.txt; exit 1; \
+	fi
+
+# two abutted instances, flat, with each instance's own parasitics
+# $(1) corner, $(2) case file or empty
+define flat_two_run
+	$(CHECKS_LAYOUT_ENV) CORNER=$(1) CASE=$(2) NETLIST=$(HANDOFF_NETLIST) PAIR=$(HANDOFF_DIR)/teq_pair.v \
+		SPEF=$(HANDOFF_DIR)/teq.spef $(CHECKS_LAYOUT_TOOL) handoff/flat_two.tcl
+endef
+
+flat-two: $(HANDOFF_DIR)/teq_pair.v $(HANDOFF_DIR)/teq.spef handoff/flat_two.tcl
+	@mkdir -p $(HANDOFF_DIR)/flat_two
+	@failed=0; for corner in $(FLAT_CORNERS); do \
+		log=$(HANDOFF_DIR)/flat_two/$$corner.log; \
+		$(call flat_two_run,$$corner,) > $$log 2>&1 || failed=1; \
+		grep -E '^(flat_two|FAIL)' $$log || { echo "flat_two: $$corner: no result in $$log"; failed=1; }; \
+	done; exit $$failed
+
+flat-two-cases: $(HANDOFF_DIR)/teq_pair.v $(HANDOFF_DIR)/teq.spef handoff/flat_two.tcl
+	@mkdir -p $(HANDOFF_DIR)/flat_two
+	@for case in tests/cases/flat_two_*.tcl; do \
+		log=$(HANDOFF_DIR)/flat_two/$$(basename $$case .tcl).log; \
+		if $(call flat_two_run,$(word 1,$(FLAT_CORNERS)),$$case) > $$log 2>&1; then \
+			echo "$$case: the row passed a seam that misses"; exit 1; \
+		elif grep -q '^FAIL: .* across the seam misses' $$log; then \
+			echo "$$case: rejected as it must be"; grep '^FAIL' $$log; \
+		else \
+			echo "$$case: the run failed without judging the seam ($$log)"; tail -3 $$log; exit 1; \
+		fi; \
+	done

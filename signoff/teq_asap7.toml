@@ -60,6 +60,16 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizer, so the tester drives rst_n as a shift-clock input"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, and a subordinate takes SEQ like NONSEQ"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "no register of the map is wider than 24 bits, and reserved bits ignore writes"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]

@@ -35,10 +35,12 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 endif
 
-.PHONY: checks reset-x reset-x-synth reset-x-final reset-x-cases scan-flush scan-flush-cases \
+.PHONY: checks checks-force reset-x reset-x-synth reset-x-final reset-x-cases scan-flush scan-flush-cases \
 	views views-cases flat-two flat-two-cases handoff
 
 checks: reset-x reset-x-cases reset-x-synth reset-x-final scan-flush scan-flush-cases views views-cases flat-two flat-two-cases
+
+checks-force:
 
 # cell models with delayed flop outputs
 $(CHECKS_DIR)/models/models.txt: tests/scan_flush/cell_models.py $(CHECKS_MODEL_SOURCES)
@@ -114,17 +116,26 @@ HANDOFF_DB ?= $(CHECKS_LAYOUT)/finish.odb
 HANDOFF_DEF ?= $(CHECKS_LAYOUT)/final.def
 HANDOFF_NETLIST ?= $(CHECKS_LAYOUT)/final.v
 HANDOFF_SCRIPTS := handoff/setup.tcl flow/$(KIT).tcl
+HANDOFF_INPUTS := $(HANDOFF_DIR)/layout.sha256
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/teq_$(KIT)_$(corner).lib)
 
 handoff: $(HANDOFF_DIR)/teq.lef $(HANDOFF_DIR)/teq.spef $(VIEW_LIBS)
 
-$(HANDOFF_DIR)/teq.spef: $(HANDOFF_DB) handoff/extract.tcl $(HANDOFF_SCRIPTS)
+# The routed layout is taken as it stands and never rebuilt from here. Its
+# digest changes only with its content, and the views follow it.
+$(HANDOFF_INPUTS): checks-force
+	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_NETLIST); do \
+		test -s $$file || { echo "handoff: $$file is missing (make finish)"; exit 1; }; \
+	done
 	@mkdir -p $(@D)
+	@sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/teq.spef: $(HANDOFF_INPUTS) handoff/extract.tcl $(HANDOFF_SCRIPTS)
 	$(CHECKS_LAYOUT_ENV) DATABASE=$(HANDOFF_DB) SPEF=$@ $(CHECKS_LAYOUT_TOOL) handoff/extract.tcl > $(@D)/extract.log 2>&1 \
 		|| { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/teq.lef: $(HANDOFF_DB) $(HANDOFF_DEF) handoff/abstract.tcl handoff/abstract_outline.py $(HANDOFF_SCRIPTS)
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/teq.lef: $(HANDOFF_INPUTS) handoff/abstract.tcl handoff/abstract_outline.py $(HANDOFF_SCRIPTS)
 	$(CHECKS_LAYOUT_ENV) DATABASE=$(HANDOFF_DB) LEF=$(@D)/abstract.lef $(CHECKS_LAYOUT_TOOL) handoff/abstract.tcl \
 		> $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
 	python3 handoff/abstract_outline.py $(@D)/abstract.lef $(HANDOFF_DEF) $@
@@ -137,14 +148,14 @@ $(HANDOFF_DIR)/sdc/teq_func.sdc: constraints/teq_func.sdc constraints/$(KIT).tcl
 	grep -v '^[[:space:]]*set_driving_cell' constraints/teq_func.sdc > $@
 	@! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/teq_view.v: $(HANDOFF_NETLIST) handoff/wrappers.py
+$(HANDOFF_DIR)/teq_view.v: $(HANDOFF_INPUTS) handoff/wrappers.py
 	python3 handoff/wrappers.py view $(HANDOFF_NETLIST) teq $@
 
-$(HANDOFF_DIR)/teq_pair.v: $(HANDOFF_NETLIST) handoff/wrappers.py
+$(HANDOFF_DIR)/teq_pair.v: $(HANDOFF_INPUTS) handoff/wrappers.py
 	python3 handoff/wrappers.py pair $(HANDOFF_NETLIST) teq $@
 
 # each corner in a session of its own, with only its Liberty loaded
-$(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/teq.spef $(HANDOFF_DIR)/sdc/teq_func.sdc \
+$(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq.spef $(HANDOFF_DIR)/sdc/teq_func.sdc \
 		handoff/timing_view.tcl handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
 	$(CHECKS_LAYOUT_ENV) CORNER=$* OUT=$(@D) DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_DIR)/teq.spef \
 		VIEW_SDC=$(HANDOFF_DIR)/sdc/teq_func.sdc $(CHECKS_LAYOUT_TOOL) handoff/timing_view.tcl > $(@D)/view_$*.log 2>&1 \

@@ -1,3 +1,4 @@
+# kit figures and the port-budget helper
 if {![info exists ::KIT]} { set ::KIT $::env(KIT) }
 source [file join [file dirname [info script]] $::KIT.tcl]
 source /opt/signoff/sdc.tcl
@@ -12,6 +13,7 @@ create_clock -name hclk -period $shift_period [get_ports hclk]
 set_clock_uncertainty -setup $shift_setup_uncertainty [get_clocks hclk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks hclk]
 
+# propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

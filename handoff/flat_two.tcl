@@ -45,10 +45,17 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     source $::env(CASE)
 }
 
-# every path across the seam, and the worst inside the row
+# Every path across the seam, and the worst inside the row. The west
+# instance reads its own reference output too, so only paths that end in
+# the east instance cross the seam.
 set failed 0
 foreach {delay check} {max setup min hold} {
-    set paths [find_timing_paths -through $seam -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    set paths {}
+    foreach path [find_timing_paths -through $seam -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        if {[string match u_east/* [get_full_name [get_property $path endpoint]]]} {
+            lappend paths $path
+        }
+    }
     if {[llength $paths] == 0} {
         puts "FAIL: $corner $check: no path crosses the seam"
         set failed 1

@@ -5,15 +5,13 @@ module teq_reset_sync (
   output logic sync_rst_n
 );
 
-  logic released_n;
-
+  // the bypass mux is a kit cell, because synthesis built it with a consensus
+  // term that let rst_n reach the compute flops with scan_mode at 0
   teq_cell_reset_sync u_cell (
     .clk       (clk),
     .rst_n     (rst_n),
-    .sync_rst_n(released_n)
+    .scan_mode (scan_mode),
+    .sync_rst_n(sync_rst_n)
   );
-
-  // the synchronizer is bypassed in scan so that the reset pin controls every flop directly
-  assign sync_rst_n = scan_mode ? rst_n : released_n;
 
 endmodule

@@ -76,13 +76,16 @@ endmodule
 module teq_cell_reset_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_mode,
   output logic sync_rst_n
 );
 
   logic first_qn;
+  logic released_n;
+  logic functional;
 
   // first stage is preset (QN = 1) and second stage cleared (QN = 0) while
-  // rst_n is low, so sync_rst_n rises at the second edge after release
+  // rst_n is low, so released_n rises at the second edge after release
   DFFASRHQNx1_ASAP7_75t_R u_first (
     .CLK   (clk),
     .D     (1'b1),
@@ -96,7 +99,21 @@ module teq_cell_reset_sync (
     .D     (first_qn),
     .RESETN(1'b1),
     .SETN  (rst_n),
-    .QN    (sync_rst_n)
+    .QN    (released_n)
+  );
+
+  // scan bypass
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A(scan_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(scan_mode),
+    .A2(rst_n),
+    .B1(functional),
+    .B2(released_n),
+    .Y (sync_rst_n)
   );
 
 endmodule

@@ -77,10 +77,12 @@ endmodule
 module teq_cell_reset_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_mode,
   output logic sync_rst_n
 );
 
   logic first_q;
+  logic released_n;
 
   sg13g2_dfrbpq_1 u_first (
     .CLK    (clk),
@@ -93,7 +95,15 @@ module teq_cell_reset_sync (
     .CLK    (clk),
     .D      (first_q),
     .RESET_B(rst_n),
-    .Q      (sync_rst_n)
+    .Q      (released_n)
+  );
+
+  // scan bypass
+  sg13g2_mux2_1 u_bypass (
+    .A0(released_n),
+    .A1(rst_n),
+    .S (scan_mode),
+    .X (sync_rst_n)
   );
 
 endmodule

@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(setup) and the fast corner (hold) unless the record says otherwise. WNS and
+hold are worst slacks; TNS is the total negative setup slack. Area is the
+standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Kit
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis
+     - both
+     - dc95d8a
+     - synthesis
+     - −78 ps / −0.93 ns (estimate)
+     -
+     -
+     -
+     -
+     - 3,565 / 566,881
+     - trial_synthesis

@@ -136,6 +136,7 @@ package teq_model_pkg;
     int unsigned eq_ties_down;
     int unsigned tgt_ties;
     int unsigned tap_saturations;
+    int unsigned tap_clips[TAPS + 3][2];
     int unsigned output_saturations;
     int unsigned error_saturations;
     int unsigned starts_lane0;
@@ -477,7 +478,10 @@ package teq_model_pkg;
           else eq_ties_down++;
         end
         next.w[k] = sat(now.w[k] + change, 12);
-        if (next.w[k] != now.w[k] + change) tap_saturations++;
+        if (next.w[k] != now.w[k] + change) begin
+          tap_saturations++;
+          tap_clips[k][next.w[k] > 0]++;
+        end
       end
       shift = 5 + now.due_step;
       half = longint'(1) << (shift - 1);
@@ -485,7 +489,10 @@ package teq_model_pkg;
         change = (now.due_h[k] + half) >>> shift;
         if (now.due_h[k] % (2 * half) == half || now.due_h[k] % (2 * half) == -half) tgt_ties++;
         next.g[k] = sat(now.g[k] + change, 12);
-        if (next.g[k] != now.g[k] + change) tap_saturations++;
+        if (next.g[k] != now.g[k] + change) begin
+          tap_saturations++;
+          tap_clips[TAPS + k - 1][next.g[k] > 0]++;
+        end
       end
       next.block_count = (now.block_count + 1) & 16'hFFFF;
       next.last_update_c0 = now.due_c0;

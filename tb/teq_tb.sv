@@ -963,15 +963,26 @@ module teq_tb;
     wait_updates(3);
     stop_training();
 
-    // DELAY 14 and 15 with short blocks
+    // DELAY 14 and 15, and block lengths that are not multiples of 8
     gap_at_end_percent = 50;
     valid_percent = 80;
     strobe_every = 11;
-    start_training(14, 16, 6);
+    start_training(14, 17, 6);
     wait_updates(4);
     stop_training();
-    start_training(15, 32, 3);
-    wait_updates(4);
+    start_training(15, 100, 3);
+    wait_updates(3);
+    stop_training();
+    start_training(15, 255, 12);
+    wait_updates(2);
+    stop_training();
+
+    // every tap clipped at both ends by short blocks at the largest step
+    gap_at_end_percent = 0;
+    valid_percent = 95;
+    strobe_every = 5;
+    start_training(0, 16, 0);
+    wait_updates(16);
     stop_training();
 
     // saturating outputs of both signs with large taps
@@ -987,7 +998,10 @@ module teq_tb;
 
     expect_count("output saturations", hypotheses[0].output_saturations, 10);
     expect_count("error saturations", hypotheses[0].error_saturations, 10);
-    expect_count("tap saturations", hypotheses[0].tap_saturations, 1);
+    for (int k = 0; k < TAPS + 3; k++)
+      for (int high = 0; high < 2; high++)
+        expect_count($sformatf("%s tap %0d clipped %s", k < TAPS ? "equalizer" : "target", k < TAPS ? k : k - TAPS + 1,
+                               high ? "high" : "low"), hypotheses[0].tap_clips[k][high], 1);
     expect_count("block starts in lane 0", hypotheses[0].starts_lane0, 2);
     expect_count("block starts in lane 1", hypotheses[0].starts_lane1, 2);
     expect_count("gaps at a block end", hypotheses[0].gaps_at_block_end, 2);
@@ -1377,7 +1391,7 @@ module teq_tb;
     data_mode = DATA_CHANNEL;
     strobe_every = 16;
     write_ok(ADDR_CONV_THRESH, 0);
-    start_training(3, 32, 10);
+    start_training(3, 47, 10);
     wait_updates(8);
     stop_training();
     for (int k = 0; k < TAPS; k++) read_any(ADDR_EQ_TAP + 8'(4 * k));

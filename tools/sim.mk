@@ -13,9 +13,10 @@ BENCH_QUERY := python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b
 # integrated clock gate, which has no function there
 ifeq ($(KIT),asap7)
 BENCH_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
-	SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
+	SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
 BENCH_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
-	SEQ_RVT_TT_nldm_220123.lib SIMPLE_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz)
+	SEQ_RVT_TT_nldm_220123.lib SIMPLE_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz \
+	AO_RVT_TT_nldm_211120.lib.gz)
 BENCH_CELL_NAMES := [A-Za-z0-9]*_ASAP7_75t_[RLS]*
 BENCH_CLOCK_GATE := ICGx1_ASAP7_75t_R CLK ENA SE GCLK
 else

@@ -28,7 +28,6 @@ set klayout_props $platform/KLayout/asap7.lyp
 # DFFHQx4 has no scan twin, and the thin x1p and xp cells crowd the pins.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set buffer_cell BUFx2_ASAP7_75t_R
-set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 set slvt_pattern *_ASAP7_75t_SL
 
 # floorplan

@@ -97,7 +97,30 @@ proc port_net {name} {
     return $net
 }
 
-# Free a tied output port from its constant driver and hand it to net.
+# Remove the cells that drive a net nothing reads any more, and so on back
+# through their inputs.
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_dead_net $input
+    }
+}
+
+# Take an output port from the constant that the RTL ties it to and hand it
+# to net. The old net keeps the port's name, so it and its driver must go,
+# or a written netlist would join the constant to the port again.
 proc drive_port {name net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -105,15 +128,7 @@ proc drive_port {name net} {
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in $::tie_cells && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        remove_dead_net $old
     }
     $bterm connect $net
 }

@@ -237,6 +237,12 @@ for {set index 0} {$index < $scan_chains_clk + $scan_chains_hclk} {incr index} {
     puts "chain $index: $length flops on $expected_clock"
 }
 check "eight chains, seven on clk and one on hclk" [expr {[llength $chain_faults] == 0}] [join [lrange $chain_faults 0 4] ", "]
+set stale {}
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} { lappend stale [$bterm getName] }
+}
+check "no net left over under a port's name" [expr {[llength $stale] == 0}] "nets $stale"
 check "every scan flop in a chain" [expr {$stitched == $scan_flops && $scan_flops > 0}] "$stitched of $scan_flops flops"
 set plain {}
 foreach inst [$block getInsts] {

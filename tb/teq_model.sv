@@ -23,6 +23,9 @@ package teq_model_pkg;
 
   typedef enum int {IDLE, ARMED, BLOCK, STOP} train_state_e;
 
+  typedef enum int {REFUSED_UNMAPPED, REFUSED_UNALIGNED, REFUSED_SIZE, REFUSED_READ_ONLY, REFUSED_RUNNING,
+                    REFUSED_RANGE} refusal_e;
+
   // state of the bench's open bus access within one hypothesis
   typedef enum int {ACCESS_NONE, ACCESS_OPEN, ACCESS_TAKEN} access_state_e;
 
@@ -147,6 +150,9 @@ package teq_model_pkg;
     int unsigned convergences;
     int unsigned restarts_in_stop;
     int unsigned gaps_at_block_end;
+    int unsigned refusals[6];
+    int unsigned idle_tap_writes;
+    int unsigned refusals_while_draining;
     int unsigned ctrl_writes_near_end[13][2];
 
     function new(longint first_cycle = 1);
@@ -249,12 +255,26 @@ package teq_model_pkg;
       int index = reg_index(addr);
       err = 0;
       rdata = 0;
-      if (index < 0 || size != 3'd2) begin
+      if (index < 0) begin
         err = 1;
+        refusals[addr[1:0] != 0 ? REFUSED_UNALIGNED : REFUSED_UNMAPPED]++;
+      end else if (size != 3'd2) begin
+        err = 1;
+        refusals[REFUSED_SIZE]++;
       end else if (write) begin
-        if (index == 0 || index == 2 || index == 7 || index == 8) err = 1;
-        else if ((index == 3 || index == 4 || index >= 16) && running()) err = 1;
-        else if (index == 4 && (wdata[8:0] < 16 || wdata[8:0] > 256)) err = 1;
+        if (index == 0 || index == 2 || index == 7 || index == 8) begin
+          err = 1;
+          refusals[REFUSED_READ_ONLY]++;
+        end else if ((index == 3 || index == 4 || index >= 16) && running()) begin
+          err = 1;
+          refusals[REFUSED_RUNNING]++;
+          if (!now.train) refusals_while_draining++;
+        end else if (index == 4 && (wdata[8:0] < 16 || wdata[8:0] > 256)) begin
+          err = 1;
+          refusals[REFUSED_RANGE]++;
+        end else if (index == 3 || index >= 16) begin
+          idle_tap_writes++;
+        end
         if (!err) begin
           now.write_pending = 1;
           now.write_addr = addr;

@@ -1290,6 +1290,13 @@ module teq_tb;
     end
 
     expect_count("TRAIN cleared as the block's last pair is at HIST", hypotheses[0].abandoned_on_last_pair, 1);
+    expect_count("tap and DELAY writes refused while RUNNING", hypotheses[0].refusals[REFUSED_RUNNING], 5);
+    // the channel's round trip is at least seven compute cycles, so only a fast fabric clock
+    // lands a write between TRAIN falling and RUNNING falling
+    if (hclk_ps * 10 <= clk_ps * 3)
+      expect_count("tap and DELAY writes refused after TRAIN fell, before RUNNING fell",
+                   hypotheses[0].refusals_while_draining, 1);
+    expect_count("tap and DELAY writes taken once RUNNING fell", hypotheses[0].idle_tap_writes, 20);
     for (int k = 2; k <= 10; k++)
       for (int value = 0; value < 2; value++)
         if (k >= 6 || value == 0)
@@ -1519,6 +1526,12 @@ module teq_tb;
     read_any(ADDR_STEP);
     read_any(ADDR_CONV_THRESH);
     expect_count("refused accesses", refused, 60);
+    expect_count("unmapped accesses", hypotheses[0].refusals[REFUSED_UNMAPPED], 20);
+    expect_count("unaligned accesses", hypotheses[0].refusals[REFUSED_UNALIGNED], 8);
+    expect_count("accesses of other sizes", hypotheses[0].refusals[REFUSED_SIZE], 8);
+    expect_count("writes of read-only registers", hypotheses[0].refusals[REFUSED_READ_ONLY], 4);
+    expect_count("tap, DELAY and BLOCK_LEN writes while RUNNING", hypotheses[0].refusals[REFUSED_RUNNING], TAPS + 5);
+    expect_count("BLOCK_LEN writes out of range", hypotheses[0].refusals[REFUSED_RANGE], 4);
   endtask
 
   // top level

@@ -59,13 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=datapath",
-      "+test=ties",
-      "+test=control",
-      "+test=resets +seed=1",
-      "+test=row",
-      "+test=bus"
+      "+test=workload +hclk_ns=2.0 +seed=1",
+      "+test=datapath +hclk_ns=2.0 +seed=2",
+      "+test=datapath +hclk_ratio=0.7 +seed=3",
+      "+test=ties +hclk_ns=2.0 +seed=4",
+      "+test=control +hclk_ns=2.0 +seed=5",
+      "+test=control +hclk_ratio=0.3 +seed=6",
+      "+test=resets +hclk_ns=2.0 +seed=7",
+      "+test=resets +hclk_ratio=0.45 +seed=8",
+      "+test=resets +hclk_ratio=3.3 +seed=9",
+      "+test=row +instance=5 +hclk_ns=2.0 +seed=10",
+      "+test=bus +hclk_ns=2.0 +seed=11",
+      "+test=bus +hclk_ratio=1.3 +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,8 +17,8 @@ include $(sort $(wildcard tools/*.mk))
 # checks of every landing: rtl and bench of both levels, then each kit through global placement
 .PHONY: ci ci-kit
 ci:
-	signoff run signoff/teq_asap7.toml --only lock,design,bench --out $(CI_DIR)/asap7/function
-	signoff run signoff/teq_ihp.toml --only lock,design,bench --out $(CI_DIR)/ihp/function
+	signoff run signoff/teq_asap7.toml --only lock,design,bench,mutants --out $(CI_DIR)/asap7/function
+	signoff run signoff/teq_ihp.toml --only lock,design,bench,mutants --out $(CI_DIR)/ihp/function
 	$(MAKE) ci-kit KIT=asap7
 	$(MAKE) ci-kit KIT=ihp
 

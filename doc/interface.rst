@@ -181,7 +181,7 @@ are read sign-extended to 32 bits, and a tap write takes bits [11:0].
      - BLOCK_LEN
      - RW, refused while RUNNING
      - 64
-     - [8:0] block length in valid cycles, 16 to 256
+     - [8:0] block length in valid cycles, 16 to 256; the range check reads bits [8:0] only
    * - 0x14
      - STEP
      - RW
@@ -239,15 +239,17 @@ The block is an AHB-Lite subordinate. A transfer is accepted in an address
 phase in which ``ahb_sel`` = 1, ``ahb_trans[1]`` = 1 (NONSEQ or SEQ) and
 ``ahb_ready`` = 1. IDLE and BUSY transfers, and cycles with ``ahb_sel`` = 0,
 get a zero-wait OKAY. Every accepted transfer waits with ``ahb_readyout`` = 0
-for one round trip of the clock-crossing channel, which is about three
-``clk`` cycles and four ``hclk`` cycles. It then ends in one of two ways:
+for one round trip of the clock-crossing channel: 5 to 6 ``hclk`` cycles on
+an idle channel, and up to 2 more while the previous handshake returns to
+idle. It then ends in one of two ways:
 
 * OKAY: one cycle with ``ahb_readyout`` = 1 and ``ahb_resp`` = 0; a read's
   ``ahb_rdata`` is valid in that cycle.
 * ERROR: one cycle with ``ahb_readyout`` = 0 and ``ahb_resp`` = 1, then one
   with ``ahb_readyout`` = 1 and ``ahb_resp`` = 1.
 
-``ahb_rdata`` is defined only in the last cycle of an OKAY read. The next
+``ahb_rdata`` is defined only in the last cycle of an OKAY read. It is not
+reset and holds the last word copied from the channel. The next
 address phase may overlap that last cycle. Accesses are executed one at a
 time in bus order.
 
@@ -276,7 +278,7 @@ Where requests meet
    * - Access in the first ``hclk`` cycle after ``hresetn`` rises
      - accepted, held with wait states until the fabric's copy of the compute reset is real, then completed normally
    * - Compute reset during an access
-     - ERROR if the reset is seen before the acknowledge; otherwise the access completed before the reset
+     - if the acknowledge is seen in the same ``hclk`` cycle as the reset, or earlier, the access completes with the held response, and a write it applied is then cleared by the reset; otherwise ERROR
    * - Fabric reset during an access
      - the transfer is lost with the bus interface; the compute side completes the handshake alone, and a write that it had already taken stays applied
 

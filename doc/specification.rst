@@ -256,6 +256,16 @@ of the cells to run on SLVT. The FIR and target products therefore leave MUL
 as a sum and carry vector each, and SUM1 reduces all vectors of a lane before
 its first adder.
 
+Because the strobe marks only lane-0 samples, the delayed strobe of pair m in
+either lane is the strobe of pair m − ⌊D/2⌋, so one flag for each pair is kept.
+The slice groups are the equalizer taps {0, 1, 2}, {3, 4, 5} and {6, 7}, and
+the three target taps. Each group has its own copy of ε and of the block-end
+enables. The target sum's 2\ :sup:`−21` bit is always 0 and the output and
+ε do not depend on the 2\ :sup:`−21` bit of y, so both sums are registered on
+the 2\ :sup:`−20` grid. The squares of the energy are registered at EFAN and
+their sum one edge later, so ERR_ENERGY still holds E from edge
+c\ :sub:`0`\ +8.
+
 The sample history shifts only on valid cycles, by two samples, so that sample
 indices agree across the history, the reference delay line and the gradient
 history. The stages from MUL on flow every cycle and carry a valid bit. The
@@ -329,7 +339,9 @@ Stopping:
   reaches the taps, in STOP. RUNNING falls at the edge that writes that update,
   or at the next edge when no update is due. The training clock then stops.
 * Convergence. In cycle c\ :sub:`0`\ +8 the energy of block b is compared with
-  CONV_THRESH as held in that cycle. If CONV_THRESH is not zero and
+  CONV_THRESH as held in that cycle, if TRAIN is 1 and the controller is not
+  in STOP. A block whose update lands after a software stop never clears
+  TRAIN or sets CONVERGED. If CONV_THRESH is not zero and
   E ≤ CONV_THRESH, the hardware clears TRAIN at edge c\ :sub:`0`\ +9. The block
   b+1 that has already started is abandoned, block b's update is written at
   edge c\ :sub:`0`\ +10, RUNNING falls at that edge and CONVERGED is set at that
@@ -343,6 +355,8 @@ Stopping:
   to ARMED as for a new start, except that the fill count is kept, because the
   training clock never stopped. CONVERGED stays 0. An accepted start therefore
   always leads to training.
+* A write of TRAIN = 1 clears BLOCK_COUNT at edge w+1 even when an update is
+  written at that edge, so that update is not counted.
 * Samples that stop arriving in mid-block do not hold training: a software stop
   takes effect without further valid cycles, and a restarted block never adds
   to the sums of an abandoned one, because each block loads its accumulators
@@ -371,8 +385,14 @@ executed in bus order.
 #. The fabric side synchronizes ``ack`` in two stages. In the first cycle that
    it sees the acknowledge it copies the read word and the response once,
    completes the transfer on the bus, and lowers ``req``.
-#. The compute side lowers ``ack`` when it sees ``req`` low, and the fabric
-   side accepts its next request when it sees ``ack`` low.
+#. The compute side lowers ``ack`` when it sees ``req`` low. The fabric side
+   raises its next ``req`` at the end of the first ``hclk`` cycle in which it
+   sees ``ack`` low, and raises ``req`` only while its synchronized ``ack`` is
+   low, also after a fabric reset.
+
+``req`` to ``ack`` takes 3 to 4 ``clk`` cycles (two synchronizer stages, the
+copy and the take). Reads, like writes, raise ``req`` at the first data-phase
+edge.
 
 Only ``req``, ``ack`` and the copy of the compute reset cross between clocks as
 levels, each through a ``teq_sync`` synchronizer. Address, data and read words
@@ -405,6 +425,14 @@ The minimum length covers the slower clock's synchronizer (two or three
 cycles), one cycle for the other side to lower its half of the handshake,
 and margin. Eight cycles of the slower clock are long enough in every
 combination of the two clocks.
+
+After ``rst_n`` rises in cycle r, the first pair taken is the one valid in
+cycle r+2 (cycle r when ``scan_mode`` = 1), and accesses are refused until the
+fabric's copy shows the compute domain out of reset, which takes the two
+``clk`` edges of the synchronizer and two to three ``hclk`` edges. The
+reference delay line and the gradient copies of both histories run on the
+training clock and are not cleared by reset. The fill count refills them
+before any block.
 
 A compute reset alone returns the taps to a pass-through filter (EQ_TAP[0] =
 1.0, other taps and the free target taps 0), clears every register of the
@@ -510,7 +538,13 @@ RTL structure
 
 Clock gates and synchronizers sit behind the wrappers ``teq_clock_gate``,
 ``teq_sync`` and ``teq_reset_sync``, each built on one module of kit cells in a
-file for each kit, which that kit's design description lists.
+file for each kit, which that kit's design description lists. Each kit file
+defines ``teq_cell_clock_gate``, ``teq_cell_sync`` and
+``teq_cell_reset_sync``, the only files with more than one module. Both
+stages of ``teq_sync`` reset synchronously through a gate in front of their D
+inputs. The reset synchronizer's scan bypass is a kit cell too, because
+synthesis merged a behavioural mux into a gate with a consensus term through
+which ``rst_n`` reached the compute flip-flops in ``func`` mode.
 
 Sizing
 ------

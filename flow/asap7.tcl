@@ -25,7 +25,7 @@ set rcx_rules $platform/rcx_patterns.rules
 set klayout_tech $platform/KLayout/asap7.lyt
 set klayout_props $platform/KLayout/asap7.lyp
 
-# DFFHQx4 has no scan twin, and the thin x1p and xp cells crowd the pins.
+# DFFHQx4 has no scan twin, and the x1p and xp cells crowd the pins
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set buffer_cell BUFx2_ASAP7_75t_R
 set slvt_pattern *_ASAP7_75t_SL
@@ -34,9 +34,9 @@ set slvt_pattern *_ASAP7_75t_SL
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-# The routed cells (4,000 um2: 3,532 from synthesis, 8% more for scan flops
+# the routed cells (4,000 um2: 3,532 from synthesis, 8% more for scan flops
 # and taps, 5% more for repair and the tree) fill 58% of the 6,893 um2 of
-# rows outside the notch.
+# rows outside the notch
 set die_width 70.416
 set die_height 105.84
 set notch_width 17.604
@@ -58,8 +58,8 @@ set place_density 0.68
 set place_repair_timing 1
 
 # clock tree
-# The platform's clock wire of 51 ohm/um is three times that of M5, which
-# carries the trunk.
+# the platform's clock wire of 51 ohm/um is three times that of M5, which
+# carries the trunk
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -71,8 +71,8 @@ set hold_margin 10
 set rail_layers {M1 M2}
 set rail_width 0.018
 set strap_layers {M5 M6}
-# Straps every 5.4 um hold the static drop under 1% at 12 mW, where twice
-# that pitch reached 2.1% at the notch's corner.
+# straps every 5.4 um hold the static drop under 1% at 12 mW, where twice
+# that pitch reached 2.1% at the notch's corner
 set strap_width(M5) 0.120
 set strap_spacing(M5) 0.072
 set strap_pitch(M5) 5.4
@@ -107,7 +107,7 @@ set routing_adjustments {M2-M6 0.25}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_layer M6
-# Each threshold flavour has its own implant, so each needs its own fill.
+# each threshold flavour has its own implant and its own fill
 set fill_cells {}
 foreach vt {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

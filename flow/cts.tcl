@@ -10,20 +10,22 @@ set_propagated_clock [all_clocks]
 adopt_new_cells
 detailed_placement
 
-# Port budgets count from the mean arrival of the tree, so the constraints
-# are read again once it stands.
+# port budgets count from the tree's mean arrival, so the constraints are
+# read again once it stands
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency
 
+# setup and hold repair
 repair_timing -setup -hold -hold_margin $hold_margin
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
 check_placement -verbose
 
+# results
 write_stage cts
 report_stage cts
 report_clock_skew -digits 3

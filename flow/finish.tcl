@@ -4,13 +4,19 @@ set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
 
+# fill
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
 
+# results
 write_stage finish
 write_def $results/final.def
+write_verilog $results/final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $results/final_pg.v
+
+# views for the GDS merge and the picture
 set views [open $results/views.txt w]
 puts $views "tech $klayout_tech"
 puts $views "props $klayout_props"
@@ -22,8 +28,6 @@ foreach gds $cell_gds {
     puts $views "gds $gds"
 }
 close $views
-write_verilog $results/final.v
-write_verilog -include_pwr_gnd -remove_cells $fill_cells $results/final_pg.v
 
 estimate_parasitics -global_routing
 report_stage finish

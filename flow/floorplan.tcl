@@ -53,8 +53,8 @@ proc bus_pins {pattern} {
     return [lsort -dictionary $names]
 }
 
-# Sample lane 0 and the valid leave the notch's right edge into the input
-# strip, lane 1 its top edge next to the corner.
+# sample lane 0 and the valid on the notch's right edge, lane 1 on its top
+# edge next to the corner
 set right_pins [concat [bus_pins {rx_data\[[0-9]\]}] [bus_pins {rx_data\[1[01]\]}] rx_valid]
 set top_pins {}
 foreach name [bus_pins rx_data*] {
@@ -77,8 +77,8 @@ foreach name $top_pins {
     set x [expr {$x - $pin_pitch_vertical}]
 }
 
-# The reference leaves on the east edge on the same tracks as it enters on
-# the west edge, so that abutted instances join pin to pin.
+# the reference leaves on the east edge on the same tracks as it enters on
+# the west edge, so that abutted instances join pin to pin
 set reference_in [concat [bus_pins ref_in_data*] ref_in_start]
 set y [expr {($notch_height + $height) / 2 - [llength $reference_in] * $pin_pitch_horizontal / 2}]
 foreach name $reference_in {
@@ -89,7 +89,7 @@ foreach name $reference_in {
     set y [expr {$y + $pin_pitch_horizontal}]
 }
 
-# The compute clock enters at the middle of the north edge, above the trunk.
+# compute clock at the middle of the north edge, above the trunk
 set x [expr {$width / 2}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $x $height] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$x + 4 * $pin_pitch_vertical}] $height] -force_to_die_boundary

@@ -19,9 +19,9 @@ set slvt_pattern ""
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-# The routed cells (648,600 um2: 567,900 from synthesis, 14% more for scan,
+# the routed cells (648,600 um2: 567,900 from synthesis, 14% more for scan,
 # repair and the tree) fill 58% of the 1,120,700 um2 of rows outside the
-# notch.
+# notch
 set die_width 898.56
 set die_height 1353.24
 set notch_width 224.64
@@ -34,8 +34,8 @@ set pin_pitch_horizontal 1.68
 set pin_width_vertical 0.20
 set pin_width_horizontal 0.20
 set pin_length 0.96
-# The kit's own tracks miss the cells' pin grid, so every routing layer
-# gets the cells' pitches.
+# the kit's own tracks miss the cells' pin grid, so every routing layer
+# gets the cells' pitches
 set tracks {
     Metal1 0.0 0.48 0.0 0.42
     Metal2 0.0 0.48 0.0 0.42
@@ -52,7 +52,7 @@ set place_density 0.66
 set place_repair_timing 1
 
 # clock tree
-# The kit's fanout limit of 8 holds on the clock pins too.
+# the kit's fanout limit of 8 holds on the clock pins too
 set clock_wire_layer Metal4
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
@@ -65,7 +65,7 @@ set rail_layers {Metal1}
 set rail_width 0.44
 set strap_layers {Metal5 TopMetal1}
 # Metal5 runs along the rails, so each strap sits in the middle of a row,
-# clear of the rails' via stacks up to TopMetal1.
+# clear of the rails' via stacks up to TopMetal1
 set strap_width(Metal5) 1.40
 set strap_spacing(Metal5) 2.38
 set strap_pitch(Metal5) 75.6
@@ -91,8 +91,7 @@ set clock_pins {CLK}
 set clock_gate_out GCLK
 
 # routing
-# Metal2 is crowded by the cells' pins, so it gives up most of its tracks
-# to keep the router off it.
+# Metal2 gives up most of its tracks to the cells' pins
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5

@@ -4,9 +4,6 @@ import sys
 
 import pya
 
-# klayout -zz -rd views=VIEWS -rd layout_def=DEF -rd layout_gds=GDS -rd picture=PNG -r layout_gds.py
-# VIEWS lists the technology, LEF, cell GDS and layer properties files, one
-# "kind path" pair a line, as the finishing stage writes them.
 files = {"tech": [], "lef": [], "gds": [], "props": [], "show": []}
 with open(views) as listing:
     for line in listing:
@@ -28,7 +25,7 @@ layout = pya.Layout()
 layout.read(layout_def, options)
 top = layout.top_cell()
 
-# Every placed cell must come with its drawn layout, not a bare outline.
+# every placed cell needs its drawn layout, not a bare outline
 missing = sorted(
     cell.name for cell in layout.each_cell()
     if cell.cell_index() != top.cell_index() and cell.is_empty()

@@ -3,13 +3,22 @@ source $flow_dir/scan.tcl
 source $flow_dir/reports.tcl
 load_stage floorplan
 
-# The chains are cut by location, so a first placement comes before them.
+# first placement, for the chains' order
 global_placement -density $place_density
 scan_stitch
 
+# a buffer at every port, those under case analysis too
+buffer_ports
+foreach port {scan_en scan_mode} {
+    insert_buffer -buffer_cell $buffer_cell -net [get_name [get_nets -of_objects [get_ports $port]]] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
-# scan_en is held at 0 in the functional constraints, and its net would
-# keep all its loads unless the repair is told to buffer it.
+
+# scan_en is held at 0 in the functional constraints, and its net keeps
+# all its loads unless the repair is told to buffer it
 estimate_parasitics -placement
 repair_design -case_ports
 adopt_new_cells
@@ -17,6 +26,7 @@ detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 
+# setup repair
 if {$place_repair_timing} {
     repair_timing -setup -skip_last_gasp
     adopt_new_cells
@@ -24,10 +34,12 @@ if {$place_repair_timing} {
     estimate_parasitics -placement
 }
 
+# checks
 check_placement -verbose
 check_supplies
 check_constraints
 
+# results
 write_stage place
 write_def $results/place.def
 write_verilog $results/place.v

@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# A region closes its boxes to every cell outside its group, so each box is
-# sized from its group's cell area at this fill. The rest of the rows takes
-# the control logic, the glue, and the buffers of repair and the tree.
+# a region closes its boxes to every cell outside its group, so each box is
+# sized from its group's cell area at this fill, and the rows left over
+# take the control logic, the glue and the buffers of repair and the tree
 set region_fill 0.62
 
 proc snap_x {x} {
@@ -69,8 +69,8 @@ foreach inst [$block getInsts] {
 if {$tap_count < 4} { fail "regions: found $tap_count tap slices" }
 set tap_area [group_area [list [tap_pattern 0]]]
 
-# The guides need the cells of each slice named by its path, not only its
-# registers.
+# the guides need every cell of a slice named by its path, not only its
+# registers
 set logic 0
 foreach inst [matching_insts [list [tap_pattern 0]]] {
     if {![[$inst getMaster] isSequential]} { incr logic }
@@ -93,15 +93,15 @@ set array_north [snap_y [expr {$north - $depth}]]
 make_region fabric [list [list $west $array_north $half $north]] $fabric
 make_region output [list [list $half $array_north $east $north]] $output
 
-# The reference column stands on the notch, at least as wide as the notch,
-# and holds the reference register, the delay line and the target slices.
+# reference column above the notch, at least as wide as the notch, with
+# the reference register, the delay line and the target slices
 set reference {u_core[./]u_ref[./]* u_core[./]gen_tgt[[]*}
 set height [expr {$array_north - $array_south}]
 set array_west [snap_x [expr {max($notch_width + $margin_x, $west + [group_area $reference] / $region_fill / $height)}]]
 make_region reference [list [list $west $array_south $array_west $array_north]] $reference
 
-# The strip right of the notch takes the input registers, the history head
-# and as many of the first taps as it holds at the same fill.
+# input strip right of the notch, with the input registers, the history
+# head and as many of the first taps as it holds
 set input {u_core[./]u_input[./]*}
 set strip_west [expr {$notch_width + $margin_x}]
 set strip_height [expr {$notch_height - $south}]
@@ -114,10 +114,10 @@ while {$first < $tap_count && ($area + $tap_area) / $region_fill / $strip_height
 }
 make_region input [list [list $strip_west $south [expr {$strip_west + $area / $region_fill / $strip_height}] $notch_height]] $input
 
-# The spine parts the two columns of slices. Its middle holds the sum tree
-# and the error node, in two halves about the array's centre, where the
-# training clock gate ends the clock trunk. The rest of the spine takes the
-# training control, the register file and the glue, which join no region.
+# The spine parts the two columns of slices. The sum tree and the error
+# node take its middle in two halves about the array's centre, where the
+# training clock gate ends the clock trunk, and the training control, the
+# register file and the glue take the rest.
 set sum {u_core[./]u_sum[./]*}
 set free [expr {[group_area {u_core[./]u_train[./]* u_core[./]u_regs[./]*}] + [group_area $sum]}]
 set spine [expr {$free / $region_fill / $height}]
@@ -130,9 +130,9 @@ make_region sum [list \
     [list [expr {$middle - $spine / 2}] [expr {$centre - $gap / 2 - $sum_height}] [expr {$middle + $spine / 2}] [expr {$centre - $gap / 2}]] \
     [list [expr {$middle - $spine / 2}] [expr {$centre + $gap / 2}] [expr {$middle + $spine / 2}] [expr {$centre + $gap / 2 + $sum_height}]]] $sum
 
-# The other taps follow the sample history in bands from south to north,
-# two to a band, one on each side of the spine. The side of the first tap
-# alternates from band to band, so the history runs on unbroken.
+# the other taps follow the sample history in bands from south to north,
+# one on each side of the spine, and the side of the first tap alternates,
+# so the history runs on unbroken
 set side [expr {$middle - $spine / 2 - $array_west}]
 set band_height [expr {$tap_area / $region_fill / $side}]
 set bands [expr {($tap_count - $first + 1) / 2}]
@@ -149,7 +149,7 @@ for {set band 0} {$band < $bands} {incr band} {
     }
 }
 
-# The gated and the free branches share the trunk down to the gate.
+# training clock gate
 set gate [matching_insts {u_core[./]u_cg[./]*}]
 set gate [lindex [lmap inst $gate { expr {[[$inst getMaster] isSequential] || [string match *GCLK* [lmap term [[$inst getMaster] getMTerms] {$term getName}]] ? $inst : [continue]} }] 0]
 if {$gate eq ""} { fail "regions: the training clock gate is missing" }

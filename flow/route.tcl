@@ -10,6 +10,8 @@ foreach {layers adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -congestion_report_file $results/congestion.rpt
+
+# repair on global routes
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
 adopt_new_cells
@@ -23,6 +25,7 @@ detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer [lindex 
     -top_routing_layer [lindex [split $signal_layers -] 1]
 check_antennas -report_file $results/antenna.rpt
 
+# results
 write_stage route
 estimate_parasitics -global_routing
 report_stage route

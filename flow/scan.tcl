@@ -1,10 +1,9 @@
-# The reset synchronizer keeps its plain flops, because it is bypassed in
-# shift and its asynchronous reset has no scan twin on ASAP7.
+# the reset synchronizer keeps its plain flops, because it is bypassed in
+# shift and its asynchronous reset has no scan twin on ASAP7
 set scan_keep_out {u_rst_sync[./]*}
 
-# First stages of the synchronizers. Each is followed in its chain by its own
-# second stage, so that no chain ends on one and its output feeds only that
-# second stage.
+# each synchronizer's first stage is followed in its chain by its own
+# second stage, so that no chain ends on it and it feeds only that stage
 set sync_first_stage {*_sync[./]u_cell[./]u_first}
 set sync_second_stage {*_sync[./]u_cell[./]u_second}
 
@@ -55,8 +54,7 @@ proc scan_swap {} {
     return $swapped
 }
 
-# Follow a clock pin back through buffers, inverters and clock gates to
-# the port that drives it.
+# clock port behind a clock pin, through buffers and clock gates
 proc clock_source {iterm} {
     global clock_pins
     for {set depth 0} {$depth < 40} {incr depth} {
@@ -97,8 +95,7 @@ proc port_net {name} {
     return $net
 }
 
-# Remove the cells that drive a net nothing reads any more, and so on back
-# through their inputs.
+# dead logic behind a net
 proc remove_dead_net {net} {
     if {[llength [$net getBTerms]] > 0} return
     foreach iterm [$net getITerms] {
@@ -118,9 +115,8 @@ proc remove_dead_net {net} {
     }
 }
 
-# Take an output port from the constant that the RTL ties it to and hand it
-# to net. The old net keeps the port's name, so it and its driver must go,
-# or a written netlist would join the constant to the port again.
+# The old net of a tied output keeps the port's name, so it goes with its
+# drivers, or a written netlist joins the constant to the port again.
 proc drive_port {name net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -144,9 +140,9 @@ proc scan_out_net {inst} {
     return $net
 }
 
-# Cut a list of flops into stripes of equal count from west to east. Each
-# stripe runs south down its west half and back north up its east half, so
-# both ends of every chain lie near the north edge.
+# Flops are cut into stripes of equal count from west to east. A stripe
+# runs south down its west half and back north up its east half, so both
+# ends of every chain lie near the north edge.
 proc stripe_order {insts count} {
     set located {}
     foreach inst $insts {
@@ -168,7 +164,7 @@ proc stripe_order {insts count} {
     return $chains
 }
 
-# Put each second synchronizer stage right behind its first stage.
+# synchronizer pairs
 proc pair_synchronizers {chain seconds} {
     global sync_first_stage
     set ordered {}

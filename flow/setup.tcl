@@ -4,6 +4,7 @@ set results $::env(RESULTS)
 file mkdir $results
 set_thread_count $::env(THREADS)
 
+# libraries
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -15,6 +16,7 @@ foreach corner {slow fast} {
     }
 }
 
+# stage databases and constraints
 proc read_constraints {} {
     set ::constraint_log ""
     foreach sdc $::env(SDC) {
@@ -35,8 +37,8 @@ proc write_stage {name} {
     write_db $::results/$name.odb
 }
 
-# Buffers that repair and the tree put inside a region join its group,
-# so that legalizing keeps them next to their loads.
+# buffers that repair and the tree put inside a region join its group, so
+# that legalizing keeps them next to their loads
 proc adopt_new_cells {} {
     set block [ord::get_db_block]
     set adopted 0
@@ -59,8 +61,7 @@ proc adopt_new_cells {} {
     puts "regions: $adopted new cells joined the group of the region they stand in"
 }
 
-# Instance names keep the netlist's hierarchy with its escapes removed,
-# for example u_core.gen_tap[3].u_tap._120_.
+# instance name without escapes, such as u_core.gen_tap[3].u_tap._120_
 proc plain_name {inst} {
     return [string map {\\ {}} [$inst getName]]
 }

@@ -5,12 +5,11 @@ source $root/flow/scan.tcl
 set results $::env(RESULTS)
 
 # The die is sized so that the routed design fills 58% of the rows outside
-# the notch. Placement has the scan flops and the design repair but not yet
-# the clock tree and its hold buffers, which add 1 to 3% of cell area, so
-# the placed design must lie between 54% and 58%.
+# the notch. The clock tree and its hold buffers add 1 to 3% of cell area
+# after placement, so the placed design must lie between 54% and 58%.
 set utilization_band {54.0 58.0}
-# scan_en must reach the scan flops through a tree, each of whose nets
-# stays within the kit's fanout limit (IHP) or 64 loads (ASAP7, which has none)
+# fanout of the scan_en tree, the kit's limit on IHP and 64 on ASAP7,
+# which has none
 set scan_enable_fanout [expr {$kit eq "ihp" ? 8 : 64}]
 
 set passed 0

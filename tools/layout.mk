@@ -1,5 +1,3 @@
-# layout with laypnr: one script and one checkpoint database a stage
-
 LAYOUT_DIR := $(KIT_BUILD)/layout
 LAYOUT_NETLIST ?= $(KIT_BUILD)/synth/teq.v
 LAYOUT_SDC ?= constraints/teq_func.sdc
@@ -29,8 +27,8 @@ cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 finish: $(LAYOUT_DIR)/final.gds
 
-# A stage is redone when the content of one of its inputs changes, not its
-# time stamp: the digest file is rewritten only when the digests differ.
+# The digest file is rewritten only when the digests differ, so a stage is
+# redone when the content of an input changes, not its time stamp.
 define layout_stage
 $(LAYOUT_DIR)/$(1).inputs: $$(layout_inputs.$(1)) FORCE
 	@mkdir -p $$(@D)
@@ -57,8 +55,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/finish.odb flow/layout_gds.py
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
 
-# floorplan and scan targets on the placed design, and the check seen to
-# fail on its own bad inputs
+# floorplan and scan checks, and their bad inputs
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	@$(LAYOUT_ENV) openroad -exit -no_splash tests/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || \
 		{ grep -E '^(PASS|FAIL|chain|check_floorplan)|Error' $(LAYOUT_DIR)/check_floorplan.log; exit 1; }

@@ -54,6 +54,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # placement
+# slew and load limits keep a tenth in hand for the extracted wires
+set slew_margin 10
 set place_density 0.68
 set place_repair_timing 1
 

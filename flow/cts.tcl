@@ -18,7 +18,8 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency
 
-# setup and hold repair
+# limits, then setup and hold
+repair_limits placement
 repair_timing -setup -hold -hold_margin $hold_margin
 adopt_new_cells
 detailed_placement

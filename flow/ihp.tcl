@@ -48,6 +48,8 @@ set tap_cell ""
 set tap_distance 0
 
 # placement
+# slew and load limits keep a tenth in hand for the extracted wires
+set slew_margin 10
 set place_density 0.66
 set place_repair_timing 1
 

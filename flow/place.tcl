@@ -17,10 +17,9 @@ foreach port {scan_en scan_mode} {
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 
-# scan_en is held at 0 in the functional constraints, and its net keeps
-# all its loads unless the repair is told to buffer it
+# design repair
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits placement
 adopt_new_cells
 detailed_placement
 optimize_mirroring

@@ -28,6 +28,15 @@ proc read_constraints {} {
     set_dont_use $::dont_use
 }
 
+# scan_en and scan_mode hold constants in the functional constraints but
+# switch in test, so their trees are repaired without the constants
+proc repair_limits {wires} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
+    read_constraints
+    estimate_parasitics -$wires
+}
+
 proc load_stage {name} {
     read_db $::results/$name.odb
     read_constraints

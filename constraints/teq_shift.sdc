@@ -72,6 +72,11 @@ set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_n] -to [g
 # the bypassed reset has no hold relation to hclk at the fabric-side synchronizer
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_ahb.u_core_rst_sync.u_cell.u_first/D]
 
+# reset synchronizer flops
+# scan_mode bypasses u_rst_sync and its two flops are on no chain, so the release of rst_n at their clear and
+# preset pins reaches nothing that shift or capture uses and needs no removal bound
+set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_rst_sync.u_cell.u_first u_rst_sync.u_cell.u_second}]
+
 # held address, size, write flag and write data
 set request_words [get_cells {u_ahb.link_write* u_ahb.link_addr* u_ahb.link_size* u_ahb.link_wdata*}]
 set_max_delay -ignore_clock_latency $shift_period -from $request_words -to [get_clocks clk]

@@ -27,3 +27,11 @@ ci-kit:
 	$(MAKE) equiv-placed
 	signoff run signoff/teq_$(KIT).toml --early $(KIT_BUILD)/layout/place.def --out $(CI_DIR)/$(KIT)/early
 	$(MAKE) check-floorplan check-floorplan-cases
+
+# small layout pictures for the documents
+.PHONY: picture
+picture: doc/images/teq_$(KIT).png
+
+doc/images/teq_$(KIT).png: $(KIT_BUILD)/layout/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 360x $@

@@ -73,7 +73,7 @@ their plusargs (see the testbench section of the README).
      - minor
      - The delayed strobe is one flag for each lane, and a block starts with
        the first pair holding a delayed strobe in either lane.
-     - bench run ``test=delays`` (DELAY 0, 1, 14 and 15)
+     - bench run ``test=datapath`` (DELAY 0, 1, 14 and 15, strobes in both lanes)
    * - R7
      - The input strip right of the notch held only input registers, about
        16% of the L at 5% use, which left the array near 68%.
@@ -94,7 +94,7 @@ their plusargs (see the testbench section of the README).
      - A full-scale gradient moves a tap by BLOCK_LEN · 2\ :sup:`11−STEP`
        LSBs, at least one LSB at every setting (specification, Arithmetic and
        Step range).
-     - bench run ``test=ties`` at STEP = 15 and BLOCK_LEN = 16
+     - bench run ``test=datapath`` (bit-exact training at STEP = 15 and BLOCK_LEN = 16; no run applies a full-scale gradient there)
    * - N2
      - "Give the macro at most 1% of static drop."
      - not taken

@@ -552,3 +552,83 @@ Sizing
 ``TAPS`` starts at 8 and is set once, after the first synthesis of both kits,
 to the value within 6 to 10 whose cell counts come nearest both planned sizes.
 One value serves both kits. The design has no memories.
+
+Floorplan
+---------
+
+The outline is an L, about 1.5 times as tall as wide, with the south-west
+corner (a quarter of the width by a fifth of the height) left to the converter
+interface. It is a polygon die, so no row, cell or supply wire lies in the
+notch. The core outside the notch is sized so that the routed design fills 58%
+of its rows: the synthesized cell area grows by scan (the scan flops are
+larger than the plain ones), taps, the clock tree and repair, and the first
+routed runs of each kit measured that growth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ASAP7
+     - IHP SG13G2
+   * - synthesized cell area
+     - 3,532 um2
+     - 567,900 um2
+   * - growth by scan, taps, tree and repair
+     - 13%
+     - 14%
+   * - rows outside the notch, at 58%
+     - 6,893 um2
+     - 1,120,690 um2
+   * - die width by height
+     - 70.416 by 105.840 um
+     - 898.56 by 1,353.24 um
+   * - notch width by height
+     - 17.604 by 21.060 um
+     - 224.64 by 272.16 um
+   * - bounding box of the L
+     - 7,453 um2
+     - 1.216 mm2
+
+Widths and heights are rounded to the placement sites and rows, so the notch
+is a row short of a fifth of the height on ASAP7. The placement regions follow
+the data flow. The input strip right of the notch holds the input register,
+the history head, the stream delay and the first slice group (taps 0 and 1,
+with tap 2 in the band above). The tap slices follow in the order of the
+sample history, from the notch up through the array, with the sum tree, the
+error node and the clock gate on a spine at the array's centre. The reference
+register and delay line with the target slices form a column at the west edge,
+and the AHB-Lite interface, the channel and the output register form a strip
+at the north edge. The regions are written as queries on instance names.
+
+Pins are placed by edge. ``ahb_*``, ``fft_*``, the clocks, the resets and the
+scan ports are on the north edge, ``ref_in_*`` on the west edge, ``ref_out_*``
+on the east edge at the same offsets and on the same layer, so that abutted
+instances join pin to pin, and ``rx_*`` on the notch's top and right edges.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ASAP7
+     - IHP SG13G2
+   * - rails
+     - M1 and M2, 0.018 um
+     - Metal1, 0.44 um
+   * - first straps
+     - M5, 0.120 um at a pitch of 5.4 um
+     - Metal5, 1.40 um at a pitch of 75.6 um, in mid-row
+   * - top straps and supply pins
+     - M6, 0.288 um at a pitch of 5.4 um
+     - TopMetal1, 4.0 um at a pitch of 72.96 um
+
+On ASAP7 the straps every 5.4 um keep the static drop under 1% at the
+workload's 12 mW. Twice that pitch reached 2.1% at the notch's inner corner,
+where the current of the input strip has the farthest to travel. On IHP
+Metal5 runs parallel to the rails and never crosses them, so each Metal5 strap
+sits in the middle of a row, and the rails join TopMetal1 by via stacks where
+they cross it. The TopMetal1 pitch therefore sets each rail's span. The
+measured drops are given in the README with the run that made them. No grid
+runs over the notch.

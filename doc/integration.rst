@@ -1,0 +1,134 @@
+Integration notes
+=================
+
+Arriswise-TEQ is delivered as one flat macro for each kit, ``teq`` on ASAP7 and
+on IHP SG13G2. The chip places one instance for each port, side by side in
+rows, with the reference bus passing from each instance's east edge to the
+next one's west edge. The ports and the register map are given in the
+Arriswise-TEQ interface document.
+
+Views
+-----
+
+``make handoff KIT=asap7`` (or ``KIT=ihp``) writes every view of a kit from
+the routed layout. The LEF abstract declares the L outline, and the Liberty
+views are written one corner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+   * - GDS (``final.gds``)
+     - ``make finish``
+   * - LEF abstract with the L outline
+     - ``make handoff``
+   * - Liberty at every corner (ASAP7 SS, TT, FF; IHP slow, typical, fast)
+     - ``make handoff``
+   * - netlist (``final.v``), SPEF, SDC (``constraints/``)
+     - ``make finish`` and ``make handoff``
+
+Placement in a row
+------------------
+
+Instances abut east to west with no channel. ``ref_out_*`` leaves the east
+edge at the same offsets and on the same layer as ``ref_in_*`` enters the
+west edge, so the reference joins pin to pin. The chip's converter interface
+sits in the notch, whose top and right edges carry only ``rx_*``. Everything
+else is on the north edge.
+
+Each instance adds one cycle to the reference. The chip presents the
+converter samples and ``rx_valid`` of the k-th instance of a row (counted from
+0) exactly k cycles after those of the first instance, with one valid pattern
+for the row, and advances the reference at the first instance only in that
+pattern's valid cycles. A row of 16 ports therefore needs up to 15 cycles of
+25-bit delay on the converter paths. The flat timing run of two abutted
+instances (``make flat-two``) times the seam at the slow and fast corners.
+
+Clocks
+------
+
+``clk`` and ``hclk`` enter at the north edge and are asynchronous to each
+other. The chip balances every instance to one insertion delay. The figures
+below are those of the routed macro, at the clock pin, as sign-off measured
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ASAP7 SS / TT / FF
+     - IHP slow / typical / fast
+     - Limit
+   * - ``clk`` insertion delay
+     - 216 / 164 / 135 ps
+     - 1.66 / 1.05 / 0.70 ns
+     - 350 ps / 2.7 ns
+   * - ``hclk`` insertion delay
+     - 63 / 47 / 38 ps
+     - 0.48 / 0.30 / 0.20 ns
+     -
+   * - skew at the registers
+     - 16 ps
+     - 0.16 ns
+     - 80 ps / 0.5 ns
+
+Port budgets count from the mean clock arrival at the registers. Converter
+samples get 35% of the ``clk`` period as input delay, the FFT outputs 45% as
+output delay, the reference 50% on each side, and AHB-Lite 55% of the
+``hclk`` period on each side.
+
+Resets
+------
+
+``rst_n`` may be asserted and released at any time and is synchronized inside.
+``hresetn`` must be asserted and released synchronously to ``hclk``, as
+AHB-Lite provides it. Each must stay low for at least 8 cycles of the slower
+of ``clk`` and ``hclk``, with both clocks running.
+
+Power
+-----
+
+The supply pins are the top straps (M6 on ASAP7, TopMetal1 on IHP), which the
+chip's straps cross. The block's own static drop, from its supply pins at the
+workload's power, is part of the chip's 2% budget per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ASAP7
+     - IHP SG13G2
+   * - power in the sustained workload (typical corner)
+     - 11.7 mW
+     - 55.4 mW
+   * - static drop from the supply pins
+     - 0.43%
+     - 0.21%
+   * - supply strap pitch
+     - 5.4 um
+     - 72.96 um
+
+Test
+----
+
+The design has full scan with eight chains, seven on ``clk`` and one
+(chain 7) on ``hclk``. In shift, ``scan_en`` and ``scan_mode`` are 1 and both
+clocks run at the shift rate (100 MHz on ASAP7, 25 MHz on IHP). ``scan_mode``
+is a static test mode. It bypasses the compute reset synchronizer, so
+``rst_n`` then acts on the compute flip-flops directly. ASAP7's scan
+flip-flop has only an inverted output, so each ASAP7 chain inverts at every
+flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 6
+     - ``clk``
+     - 479 or 480 each
+   * - 7
+     - ``hclk``
+     - 80

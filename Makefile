@@ -35,3 +35,14 @@ picture: doc/images/teq_$(KIT).png
 doc/images/teq_$(KIT).png: $(KIT_BUILD)/layout/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 360x $@
+
+# every level from the committed files to GDS, then sign-off one level at a time and the project's own checks
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-asap7 signoff-ihp
+signoff:
+	$(MAKE) -k signoff-asap7 signoff-ihp
+
+signoff-asap7 signoff-ihp: signoff-%:
+	$(MAKE) KIT=$* finish picture
+	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
+	$(MAKE) KIT=$* checks

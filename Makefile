@@ -17,8 +17,8 @@ include $(sort $(wildcard tools/*.mk))
 # checks of every landing: rtl and bench of both levels, then each kit through global placement
 .PHONY: ci ci-kit
 ci:
-	signoff run signoff/teq_asap7.toml --only lock,design,bench,mutants --out $(CI_DIR)/asap7/function
-	signoff run signoff/teq_ihp.toml --only lock,design,bench,mutants --out $(CI_DIR)/ihp/function
+	signoff run signoff/teq_asap7.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/asap7/function
+	signoff run signoff/teq_ihp.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/ihp/function
 	$(MAKE) ci-kit KIT=asap7
 	$(MAKE) ci-kit KIT=ihp
 
@@ -34,7 +34,7 @@ picture: doc/images/teq_$(KIT).png
 
 doc/images/teq_$(KIT).png: $(KIT_BUILD)/layout/final.png
 	@mkdir -p $(@D)
-	convert $< -resize 360x $@
+	convert $< -resize 300x -colors 64 $@
 
 # every level from the committed files to GDS, then sign-off one level at a time and the project's own checks
 SIGNOFF_FLAGS ?=

@@ -51,7 +51,7 @@ Clocks
 ``clk`` and ``hclk`` enter at the north edge and are asynchronous to each
 other. The chip balances every instance to one insertion delay. The figures
 below are those of the routed macro, at the clock pin, as sign-off measured
-them.
+them in the first whole sign-off (see the runs records).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ them.
      - Limit
    * - ``clk`` insertion delay
      - 216 / 164 / 135 ps
-     - 1.66 / 1.05 / 0.70 ns
+     - 1.66 / 1.05 / 0.71 ns
      - 350 ps / 2.7 ns
    * - ``hclk`` insertion delay
      - 63 / 47 / 38 ps
@@ -70,7 +70,7 @@ them.
      -
    * - skew at the registers
      - 16 ps
-     - 0.16 ns
+     - 0.17 ns
      - 80 ps / 0.5 ns
 
 Port budgets count from the mean clock arrival at the registers. Converter
@@ -101,10 +101,10 @@ workload's power, is part of the chip's 2% budget per rail.
      - IHP SG13G2
    * - power in the sustained workload (typical corner)
      - 11.7 mW
-     - 55.4 mW
+     - 57.2 mW
    * - static drop from the supply pins
      - 0.43%
-     - 0.21%
+     - 0.22%
    * - supply strap pitch
      - 5.4 um
      - 72.96 um

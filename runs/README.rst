@@ -31,3 +31,25 @@ standard-cell area without fill.
      -
      - 3,565 / 566,881
      - trial_synthesis
+   * - first whole sign-off
+     - ASAP7
+     - 706fbb1
+     - sign-off, SIGNOFF PASS
+     - +54 ps
+     - 0
+     - +11 ps
+     - 0
+     - 0
+     - 3,994
+     - first_signoff
+   * - first whole sign-off
+     - IHP
+     - 706fbb1
+     - sign-off, SIGNOFF PASS
+     - +0.232 ns
+     - 0
+     - +0.033 ns
+     - 0
+     - 0
+     - 649,036
+     - first_signoff

@@ -39,7 +39,7 @@ standard-cell area without fill.
      - 0
      - +11 ps
      - 0
-     - 0
+     - 0 (sign-off routing and deck)
      - 3,994
      - first_signoff
    * - first whole sign-off
@@ -49,7 +49,7 @@ standard-cell area without fill.
      - +0.232 ns
      - 0
      - +0.033 ns
-     - 0
-     - 0
+     - 64 edges over adjusted capacity, with free tracks
+     - 0 (sign-off routing and deck)
      - 649,036
      - first_signoff

@@ -110,9 +110,12 @@ IHP SG13G2
    * - cells, cell area
      - 49,292 placed, 649,036 um2
 
-The main and extra DRC rules ran. Density rules were not checked, since the
-block has no fill of its own beyond filler cells and the chip fills its
-layers.
+The main and extra DRC rules ran. Density rules were not run, which is
+sign-off's default for a block, so the density of the block's layers is
+unchecked. Global routing left 64 gcell edges over their adjusted capacity,
+all with free tracks. As on ASAP7, the router's own checker reported markers
+(25) between the ``rx_*`` pins and the notch edge that sign-off's routing
+check does not find.
 
 Own checks
 ----------

@@ -12,8 +12,20 @@ CHECKS_PERIODS = $(shell python3 -c 'import json, sys; \
 # module's name, the source list and the plusargs.
 CHECKS_SIM := poppy sim --threads 1 --build-threads $(CHECKS_THREADS) --seed 1 -nospecify --top
 
+# The router's timer takes the inputs of a gate that carry one signal (two
+# pins of a cell on one net) as switching together, and the sign-off timer
+# takes them one by one. Left so, the router wrote the hold arcs of ahb_sel,
+# ahb_trans[1] and ahb_ready about 10% short on ASAP7 and 6% on IHP.
 CHECKS_LAYOUT_TOOL := laypnr -exit
-CHECKS_LAYOUT_ENV = KIT=$(KIT) THREADS=$(CHECKS_THREADS)
+CHECKS_LAYOUT_ENV = KIT=$(KIT) THREADS=$(CHECKS_THREADS) TIMER_SETUP='set_joint_inputs 0'
+
+# Sign-off extracts and times the macro with OpenROAD. The router's own
+# extraction gave 10% more wire capacitance on ASAP7 and 2% more on IHP than
+# OpenROAD's on the same rules files, so OpenROAD extracts the hand-off
+# parasitics. It also times the macro and its views for the comparison, in
+# sessions apart from the views' writer.
+CHECKS_OPEN_TOOL := openroad -no_splash -threads $(CHECKS_THREADS) -exit
+CHECKS_OPEN_ENV = KIT=$(KIT) THREADS=$(CHECKS_THREADS)
 
 ifeq ($(KIT),asap7)
 CHECKS_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -36,7 +48,7 @@ FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 endif
 
 .PHONY: checks checks-force reset-x reset-x-synth reset-x-final reset-x-cases scan-flush scan-flush-cases \
-	views views-cases flat-two flat-two-cases handoff
+	views views-cases handoff-views flat-two flat-two-cases handoff
 
 checks: reset-x reset-x-cases reset-x-synth reset-x-final scan-flush scan-flush-cases views views-cases flat-two flat-two-cases
 
@@ -117,9 +129,13 @@ HANDOFF_DEF ?= $(CHECKS_LAYOUT)/final.def
 HANDOFF_NETLIST ?= $(CHECKS_LAYOUT)/final.v
 HANDOFF_SCRIPTS := handoff/setup.tcl flow/$(KIT).tcl
 HANDOFF_INPUTS := $(HANDOFF_DIR)/layout.sha256
+VIEW_SDC := $(HANDOFF_DIR)/sdc/teq_func.sdc
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/teq_$(corner).spef)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/teq_$(KIT)_$(corner).lib)
+VIEW_TABLES := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/macro_$(corner).tsv)
+VIEW_HOLD_UNCERTAINTY = $(shell echo 'source constraints/$(KIT).tcl; puts $$hold_uncertainty' | tclsh)
 
-handoff: $(HANDOFF_DIR)/teq.lef $(HANDOFF_DIR)/teq.spef $(VIEW_LIBS)
+handoff: $(HANDOFF_DIR)/teq.lef $(VIEW_SPEFS) $(VIEW_LIBS)
 
 # The routed layout is taken as it stands and never rebuilt from here. Its
 # digest changes only with its content, and the views follow it.
@@ -131,9 +147,11 @@ $(HANDOFF_INPUTS): checks-force
 	@sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF_DIR)/teq.spef: $(HANDOFF_INPUTS) handoff/extract.tcl $(HANDOFF_SCRIPTS)
-	$(CHECKS_LAYOUT_ENV) DATABASE=$(HANDOFF_DB) SPEF=$@ $(CHECKS_LAYOUT_TOOL) handoff/extract.tcl > $(@D)/extract.log 2>&1 \
-		|| { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }
+# parasitics of each corner
+$(HANDOFF_DIR)/teq_%.spef: $(HANDOFF_INPUTS) handoff/extract.tcl $(HANDOFF_SCRIPTS)
+	$(CHECKS_OPEN_ENV) CORNER=$* DEF=$(HANDOFF_DEF) SPEF=$@ $(CHECKS_OPEN_TOOL) handoff/extract.tcl \
+		> $(@D)/extract_$*.log 2>&1 || { tail -5 $(@D)/extract_$*.log; rm -f $@; exit 1; }
+	@test -s $@
 
 $(HANDOFF_DIR)/teq.lef: $(HANDOFF_INPUTS) handoff/abstract.tcl handoff/abstract_outline.py $(HANDOFF_SCRIPTS)
 	$(CHECKS_LAYOUT_ENV) DATABASE=$(HANDOFF_DB) LEF=$(@D)/abstract.lef $(CHECKS_LAYOUT_TOOL) handoff/abstract.tcl \
@@ -142,7 +160,7 @@ $(HANDOFF_DIR)/teq.lef: $(HANDOFF_INPUTS) handoff/abstract.tcl handoff/abstract_
 
 # Views are written from the functional constraints less the driving cells,
 # since a driving cell on the clock port would enter every arc.
-$(HANDOFF_DIR)/sdc/teq_func.sdc: constraints/teq_func.sdc constraints/$(KIT).tcl
+$(VIEW_SDC): constraints/teq_func.sdc constraints/$(KIT).tcl
 	@mkdir -p $(@D)
 	cp constraints/$(KIT).tcl $(@D)/
 	grep -v '^[[:space:]]*set_driving_cell' constraints/teq_func.sdc > $@
@@ -155,53 +173,95 @@ $(HANDOFF_DIR)/teq_pair.v: $(HANDOFF_INPUTS) handoff/wrappers.py
 	python3 handoff/wrappers.py pair $(HANDOFF_NETLIST) teq $@
 
 # each corner in a session of its own, with only its Liberty loaded
-$(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq.spef $(HANDOFF_DIR)/sdc/teq_func.sdc \
-		handoff/timing_view.tcl handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
-	$(CHECKS_LAYOUT_ENV) CORNER=$* OUT=$(@D) DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_DIR)/teq.spef \
-		VIEW_SDC=$(HANDOFF_DIR)/sdc/teq_func.sdc $(CHECKS_LAYOUT_TOOL) handoff/timing_view.tcl > $(@D)/view_$*.log 2>&1 \
-		|| { tail -5 $(@D)/view_$*.log; rm -f $@; exit 1; }
-	@test -s $(@D)/macro_$*.tsv
+$(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(VIEW_SDC) handoff/timing_view.tcl \
+		$(HANDOFF_SCRIPTS)
+	$(CHECKS_LAYOUT_ENV) CORNER=$* LIB=$@ DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) \
+		$(CHECKS_LAYOUT_TOOL) handoff/timing_view.tcl > $(@D)/writer_$*.log 2>&1 \
+		|| { tail -5 $(@D)/writer_$*.log; rm -f $@; exit 1; }
+	@test -s $@
+
+# the macro's own port timing at each corner, read from the DEF as sign-off reads it
+$(HANDOFF_DIR)/macro_%.tsv: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(VIEW_SDC) handoff/macro_timing.tcl \
+		handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
+	$(CHECKS_OPEN_ENV) CORNER=$* TABLE=$@ DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) \
+		$(CHECKS_OPEN_TOOL) handoff/macro_timing.tcl > $(@D)/macro_$*.log 2>&1 \
+		|| { tail -5 $(@D)/macro_$*.log; rm -f $@; exit 1; }
+	@test -s $@
 
 # view of one corner against the macro: $(1) view, $(2) macro table, $(3) corner, $(4) folder
-view_check = { $(CHECKS_LAYOUT_ENV) CORNER=$(3) OUT=$(4) VIEW=$(1) WRAPPER=$(HANDOFF_DIR)/teq_view.v \
-	MACRO_LEF=$(HANDOFF_DIR)/teq.lef $(CHECKS_LAYOUT_TOOL) handoff/check_view.tcl > $(4)/check_$(3).log 2>&1 \
+view_check = { $(CHECKS_OPEN_ENV) VIEW=$(1) TABLE=$(4)/view_$(3).tsv WRAPPER=$(HANDOFF_DIR)/teq_view.v \
+	MACRO_LEF=$(HANDOFF_DIR)/teq.lef $(CHECKS_OPEN_TOOL) handoff/check_view.tcl > $(4)/check_$(3).log 2>&1 \
 	|| { tail -5 $(4)/check_$(3).log; false; }; } \
-	&& python3 handoff/compare_views.py --corner $(3) --skip rst_n $(2) $(4)/view_$(3).tsv
+	&& python3 handoff/compare_views.py --corner $(3) --skip rst_n --hold-uncertainty $(VIEW_HOLD_UNCERTAINTY) \
+		$(2) $(4)/view_$(3).tsv
+
+VIEW_CHECK_INPUTS := $(VIEW_LIBS) $(VIEW_TABLES) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef \
+	handoff/check_view.tcl handoff/port_timing.tcl handoff/compare_views.py
 
 # rst_n is an asynchronous input bounded by a maximum delay that ignores
 # clock latency, which a Liberty arc cannot state, so its arcs are left out.
-views: $(VIEW_LIBS) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef handoff/check_view.tcl handoff/compare_views.py
+views: $(VIEW_CHECK_INPUTS)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 		$(call view_check,$(HANDOFF_DIR)/teq_$(KIT)_$$corner.lib,$(HANDOFF_DIR)/macro_$$corner.tsv,$$corner,$(HANDOFF_DIR)) \
 			|| failed=1; \
 	done; exit $$failed
 
-# The view of the second corner, held to the macro's timing at the first,
-# stands for a view that does not belong to its macro and must fail.
-VIEW_CASE_DIR := $(HANDOFF_DIR)/other_corner
-VIEW_CASE_CORNERS := $(wordlist 1,2,$(VIEW_CORNERS))
-
-views-cases: $(VIEW_LIBS) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef
-	@mkdir -p $(VIEW_CASE_DIR)
-	@if $(call view_check,$(HANDOFF_DIR)/teq_$(KIT)_$(word 2,$(VIEW_CASE_CORNERS)).lib,$(HANDOFF_DIR)/macro_$(word 1,$(VIEW_CASE_CORNERS)).tsv,$(word 2,$(VIEW_CASE_CORNERS)),$(VIEW_CASE_DIR)) \
-		> $(VIEW_CASE_DIR)/result.txt 2>&1; then \
-		echo "views-cases: the $(word 2,$(VIEW_CASE_CORNERS)) view passed against the $(word 1,$(VIEW_CASE_CORNERS)) macro"; \
-		cat $(VIEW_CASE_DIR)/result.txt; exit 1; \
-	elif grep -q '^views: .*: FAIL$$' $(VIEW_CASE_DIR)/result.txt; then \
-		echo "views-cases: the $(word 2,$(VIEW_CASE_CORNERS)) view rejected against the $(word 1,$(VIEW_CASE_CORNERS)) macro as it must be"; \
-		grep -c 'FAIL:' $(VIEW_CASE_DIR)/result.txt | sed 's/$$/ arcs off/'; grep -m 3 'FAIL:' $(VIEW_CASE_DIR)/result.txt; \
+# A bad view must be judged and rejected: $(1) label, $(2) view, $(3) corner
+# of the macro, $(4) folder
+define view_case
+	if $(call view_check,$(2),$(HANDOFF_DIR)/macro_$(3).tsv,$(3),$(4)) > $(4)/result.txt 2>&1; then \
+		echo "$(1): the check passed a bad view"; cat $(4)/result.txt; exit 1; \
+	elif grep -q '^views: .*: FAIL$$' $(4)/result.txt; then \
+		echo "$(1): rejected as it must be, $$(grep -c 'FAIL:' $(4)/result.txt) arcs off"; \
+		grep -m 3 'FAIL:' $(4)/result.txt; \
 	else \
-		echo "views-cases: the check failed without judging the view"; tail -5 $(VIEW_CASE_DIR)/result.txt; exit 1; \
+		echo "$(1): the check failed without judging the view"; tail -5 $(4)/result.txt; exit 1; \
 	fi
+endef
+
+# The view of the second corner, held to the macro's timing at the first,
+# stands for a view that does not belong to its macro. Each case file edits
+# a copy of the first corner's view.
+VIEW_CASE_DIR := $(HANDOFF_DIR)/cases
+VIEW_CASE_CORNER := $(word 1,$(VIEW_CORNERS))
+VIEW_CASE_LIB := $(HANDOFF_DIR)/teq_$(KIT)_$(VIEW_CASE_CORNER).lib
+VIEW_OTHER_CORNER := $(word 2,$(VIEW_CORNERS))
+VIEW_OTHER_LIB := $(HANDOFF_DIR)/teq_$(KIT)_$(VIEW_OTHER_CORNER).lib
+VIEW_OTHER_LABEL := the $(VIEW_OTHER_CORNER) view held to the $(VIEW_CASE_CORNER) macro
+
+views-cases: $(VIEW_CHECK_INPUTS) $(wildcard tests/cases/views_*.py)
+	@mkdir -p $(VIEW_CASE_DIR)/other_corner
+	@$(call view_case,$(VIEW_OTHER_LABEL),$(VIEW_OTHER_LIB),$(VIEW_CASE_CORNER),$(VIEW_CASE_DIR)/other_corner)
+	@for case in tests/cases/views_*.py; do \
+		dir=$(VIEW_CASE_DIR)/$$(basename $$case .py); mkdir -p $$dir; \
+		python3 $$case $(VIEW_CASE_LIB) $$dir/teq.lib || exit 1; \
+		$(call view_case,$$case,$$dir/teq.lib,$(VIEW_CASE_CORNER),$$dir); \
+	done
+
+# Checked views for the chip, each with a first line that names this target.
+# views/ holds the copies that are committed.
+HANDOFF_VIEWS_DIR := $(CHECKS_DIR)/views
+HANDOFF_VIEWS_TARGET := make handoff-views KIT=$(KIT)
+
+handoff-views: views
+	@mkdir -p $(HANDOFF_VIEWS_DIR) views
+	python3 handoff/stamp_view.py "$(HANDOFF_VIEWS_TARGET)" $(HANDOFF_DIR)/teq.lef $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef
+	@for corner in $(VIEW_CORNERS); do \
+		python3 handoff/stamp_view.py "$(HANDOFF_VIEWS_TARGET)" $(HANDOFF_DIR)/teq_$(KIT)_$$corner.lib \
+			$(HANDOFF_VIEWS_DIR)/teq_$(KIT)_$$corner.lib || exit 1; \
+	done
+	cp $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef $(HANDOFF_VIEWS_DIR)/teq_$(KIT)_*.lib views/
 
 # two abutted instances, flat, with each instance's own parasitics
 # $(1) corner, $(2) case file or empty
 define flat_two_run
 	$(CHECKS_LAYOUT_ENV) CORNER=$(1) CASE=$(2) NETLIST=$(HANDOFF_NETLIST) PAIR=$(HANDOFF_DIR)/teq_pair.v \
-		SPEF=$(HANDOFF_DIR)/teq.spef $(CHECKS_LAYOUT_TOOL) handoff/flat_two.tcl
+		SPEF=$(HANDOFF_DIR)/teq_$(1).spef $(CHECKS_LAYOUT_TOOL) handoff/flat_two.tcl
 endef
 
-flat-two: $(HANDOFF_DIR)/teq_pair.v $(HANDOFF_DIR)/teq.spef handoff/flat_two.tcl
+FLAT_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(HANDOFF_DIR)/teq_$(corner).spef)
+
+flat-two: $(HANDOFF_DIR)/teq_pair.v $(FLAT_SPEFS) handoff/flat_two.tcl
 	@mkdir -p $(HANDOFF_DIR)/flat_two
 	@failed=0; for corner in $(FLAT_CORNERS); do \
 		log=$(HANDOFF_DIR)/flat_two/$$corner.log; \
@@ -209,7 +269,7 @@ flat-two: $(HANDOFF_DIR)/teq_pair.v $(HANDOFF_DIR)/teq.spef handoff/flat_two.tcl
 		grep -E '^(flat_two|FAIL)' $$log || { echo "flat_two: $$corner: no result in $$log"; failed=1; }; \
 	done; exit $$failed
 
-flat-two-cases: $(HANDOFF_DIR)/teq_pair.v $(HANDOFF_DIR)/teq.spef handoff/flat_two.tcl
+flat-two-cases: $(HANDOFF_DIR)/teq_pair.v $(FLAT_SPEFS) handoff/flat_two.tcl
 	@mkdir -p $(HANDOFF_DIR)/flat_two
 	@for case in tests/cases/flat_two_*.tcl; do \
 		log=$(HANDOFF_DIR)/flat_two/$$(basename $$case .tcl).log; \

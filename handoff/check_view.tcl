@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] port_timing.tcl]
 source $root/constraints/$kit.tcl
-set corner $::env(CORNER)
 
 read_lef $::env(MACRO_LEF)
 read_liberty $::env(VIEW)
@@ -16,4 +15,4 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_load $port_load [all_outputs]
 
-measure_ports $::env(OUT)/view_$corner.tsv
+measure_ports $::env(TABLE)

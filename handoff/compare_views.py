@@ -4,8 +4,12 @@ import sys
 
 # An arc agrees within 5% of the macro's value. Setup and hold arcs are
 # differences of a data delay and the insertion delay and can be near zero,
-# so 5% of the insertion delay of the port's clock is allowed where larger.
+# where 5% is finer than the model's own rounding. There an arc may be off by
+# a tenth of the hold uncertainty (1 ps on ASAP7, 5 ps on IHP), a small share
+# of the margin that the chip keeps at every register for what no model
+# states.
 LIMIT = 0.05
+FLOOR = 0.1
 
 
 def read_table(path):
@@ -26,6 +30,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
     parser.add_argument("--skip", action="append", default=[], help="a port whose arcs Liberty cannot state")
+    parser.add_argument("--hold-uncertainty", type=float, required=True)
     parser.add_argument("macro")
     parser.add_argument("view")
     args = parser.parse_args()
@@ -35,6 +40,9 @@ def main():
     insertion = {clock: value for (kind, clock), (_, value) in macro.items() if kind == "latency_max"}
     if set(insertion) != {"clk", "hclk"} or None in insertion.values():
         sys.exit(f"compare_views: {args.macro} lacks the insertion delay of clk or hclk")
+    if not args.hold_uncertainty > 0:
+        sys.exit(f"compare_views: the hold uncertainty must be positive, not {args.hold_uncertainty}")
+    floor = FLOOR * args.hold_uncertainty
 
     failures = []
     rows = []
@@ -46,7 +54,7 @@ def main():
         if key not in macro or key not in view:
             failures.append(f"{kind} {name}: only in the {'macro' if key in macro else 'view'}")
             continue
-        clock, own = macro[key]
+        own = macro[key][1]
         stated = view[key][1]
         if own is None and stated is None:
             continue
@@ -54,10 +62,9 @@ def main():
             failures.append(f"{kind} {name}: {'no path in the macro' if own is None else 'no arc in the view'}")
             continue
         compared += 1
-        if kind.startswith("latency"):
-            allowed = LIMIT * abs(own)
-        else:
-            allowed = LIMIT * max(abs(own), insertion[clock])
+        allowed = LIMIT * abs(own)
+        if not kind.startswith("latency"):
+            allowed = max(allowed, floor)
         error = stated - own
         rows.append((abs(error) / allowed if allowed else float("inf"), kind, name, own, stated, error, allowed))
         if abs(error) > allowed:
@@ -67,7 +74,7 @@ def main():
     print(f"views: {args.corner}: {compared} arcs compared" + (f", not compared: {' '.join(args.skip)}" if args.skip else ""))
     for share, kind, name, own, stated, error, allowed in rows[:5]:
         print(f"views: {args.corner}: {kind:<11} {name:<16} macro {own:10.4g} view {stated:10.4g} "
-              f"off {error:+9.4g} ({100 * LIMIT * share:.2f}%)")
+              f"off {error:+9.4g}, {100 * share:.1f}% of the {allowed:.3g} allowed")
     for kind in ("latency_min", "latency_max"):
         for clock in ("clk", "hclk"):
             print(f"views: {args.corner}: {kind} {clock}: macro {macro[(kind, clock)][1]:.4g}, view {view.get((kind, clock), (None, None))[1]}")

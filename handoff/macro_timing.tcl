@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] port_timing.tcl]
+set corner $::env(CORNER)
+
+read_macro $corner
+measure_ports $::env(TABLE)

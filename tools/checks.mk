@@ -48,7 +48,7 @@ FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 endif
 
 .PHONY: checks checks-force reset-x reset-x-synth reset-x-final reset-x-cases scan-flush scan-flush-cases \
-	views views-cases handoff-views flat-two flat-two-cases handoff
+	views views-cases handoff-views update-views flat-two flat-two-cases handoff
 
 checks: reset-x reset-x-cases reset-x-synth reset-x-final scan-flush scan-flush-cases views views-cases flat-two flat-two-cases
 
@@ -241,15 +241,18 @@ views-cases: $(VIEW_CHECK_INPUTS) $(wildcard tests/cases/views_*.py)
 # Checked views for the chip, each with a first line that names this target.
 # views/ holds the copies that are committed.
 HANDOFF_VIEWS_DIR := $(CHECKS_DIR)/views
-HANDOFF_VIEWS_TARGET := make handoff-views KIT=$(KIT)
+HANDOFF_VIEWS_TARGET := make update-views KIT=$(KIT)
 
 handoff-views: views
-	@mkdir -p $(HANDOFF_VIEWS_DIR) views
+	@mkdir -p $(HANDOFF_VIEWS_DIR)
 	python3 handoff/stamp_view.py "$(HANDOFF_VIEWS_TARGET)" $(HANDOFF_DIR)/teq.lef $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef
 	@for corner in $(VIEW_CORNERS); do \
 		python3 handoff/stamp_view.py "$(HANDOFF_VIEWS_TARGET)" $(HANDOFF_DIR)/teq_$(KIT)_$$corner.lib \
 			$(HANDOFF_VIEWS_DIR)/teq_$(KIT)_$$corner.lib || exit 1; \
 	done
+
+# sign-off holds the committed copies to a fresh build, so they are renewed only by hand
+update-views: handoff-views
 	cp $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef $(HANDOFF_VIEWS_DIR)/teq_$(KIT)_*.lib views/
 
 # two abutted instances, flat, with each instance's own parasitics

@@ -43,6 +43,18 @@ signoff:
 	$(MAKE) -k signoff-asap7 signoff-ihp
 
 signoff-asap7 signoff-ihp: signoff-%:
-	$(MAKE) KIT=$* finish picture
+	$(MAKE) KIT=$* finish picture handoff-views
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* checks
+	$(MAKE) KIT=$* checks clock-targets
+
+# insertion delay and skew of both clocks at every corner, from the macro's own timing
+.PHONY: clock-targets
+clock-targets: $(VIEW_TABLES)
+	python3 tests/clock_targets/clock_targets.py $(KIT) $(VIEW_TABLES)
+	@if python3 tests/clock_targets/clock_targets.py $(KIT) tests/cases/clock_targets_late.tsv > $(CHECKS_DIR)/clock_targets_case.log 2>&1; then \
+		echo "tests/cases/clock_targets_late.tsv: the check passed a late clock"; exit 1; \
+	elif grep -q 'clock_targets: FAIL,' $(CHECKS_DIR)/clock_targets_case.log; then \
+		echo "tests/cases/clock_targets_late.tsv: rejected as it must be"; \
+	else \
+		echo "tests/cases/clock_targets_late.tsv: the check stopped without a verdict"; cat $(CHECKS_DIR)/clock_targets_case.log; exit 1; \
+	fi

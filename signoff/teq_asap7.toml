@@ -22,6 +22,11 @@ name = ["hresetn"]
 modes = ["func"]
 input_pct = [0, 55]
 
+# hand-off views, renewed by make update-views
+[[rebuilt]]
+committed = "views/teq_asap7*"
+built = "build/checks/asap7/views/teq_asap7*"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.link_req"]

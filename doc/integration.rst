@@ -10,23 +10,15 @@ Arriswise-TEQ interface document.
 Views
 -----
 
-``make handoff KIT=asap7`` (or ``KIT=ihp``) writes every view of a kit from
-the routed layout. The LEF abstract declares the L outline, and the Liberty
-views are written one corner at a time.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Made by
-   * - GDS (``final.gds``)
-     - ``make finish``
-   * - LEF abstract with the L outline
-     - ``make handoff``
-   * - Liberty at every corner (ASAP7 SS, TT, FF; IHP slow, typical, fast)
-     - ``make handoff``
-   * - netlist (``final.v``), SPEF, SDC (``constraints/``)
-     - ``make finish`` and ``make handoff``
+The checked views of both kits are committed in ``views/``: the LEF abstract,
+which declares the L outline, and Liberty at every corner (ASAP7 SS, TT, FF;
+IHP slow, typical, fast). Sign-off holds them to a fresh build of the routed
+layout, and ``make update-views KIT=...`` renews them. Each Liberty view was
+written in a session of its own with one corner loaded, and its port arcs and
+clock insertion delay agree with the macro's own timing within 5%
+(``make views``). The netlist (``final.v``) and GDS come from ``make finish``,
+the parasitics of each corner (``teq_CORNER.spef``) from ``make handoff``, and
+the constraints are those in ``constraints/``.
 
 Placement in a row
 ------------------

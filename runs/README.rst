@@ -53,3 +53,14 @@ standard-cell area without fill.
      - 0 (sign-off routing and deck)
      - 649,036
      - first_signoff
+   * - hand-off views
+     - both
+     - 84cb6a0
+     - views at every corner
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_views

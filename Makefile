@@ -58,3 +58,16 @@ clock-targets: $(VIEW_TABLES)
 	else \
 		echo "tests/cases/clock_targets_late.tsv: the check stopped without a verdict"; cat $(CHECKS_DIR)/clock_targets_case.log; exit 1; \
 	fi
+
+# hand-off package for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of one kit
+DELIVER_DIR := $(KIT_BUILD)/deliver
+.PHONY: deliver
+deliver: finish handoff-views handoff
+	@rm -rf $(DELIVER_DIR)
+	@mkdir -p $(DELIVER_DIR)/sdc
+	cp $(KIT_BUILD)/layout/final.gds $(DELIVER_DIR)/teq_$(KIT).gds
+	cp $(KIT_BUILD)/layout/final.v $(DELIVER_DIR)/teq_$(KIT).v
+	cp $(CHECKS_DIR)/views/teq_$(KIT).lef $(CHECKS_DIR)/views/teq_$(KIT)_*.lib $(DELIVER_DIR)/
+	cp $(VIEW_SPEFS) $(DELIVER_DIR)/
+	cp constraints/teq_func.sdc constraints/teq_shift.sdc constraints/$(KIT).tcl $(DELIVER_DIR)/sdc/
+	@ls $(DELIVER_DIR) $(DELIVER_DIR)/sdc

@@ -18,7 +18,10 @@ written in a session of its own with one corner loaded, and its port arcs and
 clock insertion delay agree with the macro's own timing within 5%
 (``make views``). The netlist (``final.v``) and GDS come from ``make finish``,
 the parasitics of each corner (``teq_CORNER.spef``) from ``make handoff``, and
-the constraints are those in ``constraints/``.
+the constraints are those in ``constraints/``. ``make deliver KIT=...``
+gathers all of them for one kit in ``build/KIT/deliver``. The SDC takes its
+port budgets from the mean clock arrival through ``at_mean_arrival``, which
+the sign-off installation provides in ``/opt/signoff/sdc.tcl``.
 
 Placement in a row
 ------------------

@@ -64,3 +64,25 @@ standard-cell area without fill.
      -
      -
      - handoff_views
+   * - clean rebuild and sign-off
+     - both
+     - 700a34d
+     - sign-off from a clean checkout, SIGNOFF PASS on both, figures within the record
+     - as first sign-off
+     - 0
+     - as first sign-off
+     - as first sign-off
+     - 0
+     - as first sign-off
+     - first_signoff
+   * - sign-off with committed views
+     - both
+     - 5dc126e
+     - sign-off, SIGNOFF PASS on both, views rebuilt and matched
+     - +54 ps / +0.232 ns
+     - 0
+     - +11 ps / +0.033 ns
+     - as first sign-off
+     - 0
+     - 3,994 / 649,036
+     - first_signoff

@@ -140,3 +140,33 @@ instances. Each check also rejected its bad inputs.
    * - IHP SG13G2
      - +2.79 ns
      - +0.44 ns
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a clean checkout of commit 700a34d, which
+rebuilt both kits from the RTL to GDS and signed them off in 18 minutes. Both
+levels gave SIGNOFF PASS, and sign-off's record check found every main figure
+within 2% of ``runs/signoff.csv`` (18 of 18 items), so the flow repeats from
+the committed files. The lock check was not applicable there, because that
+checkout had no locked limits beside it to compare with.
+
+Sign-off with the committed views
+---------------------------------
+
+After the hand-off views were fixed and committed, ``make signoff`` ran again
+at commit 5dc126e, with the views built before sign-off and held to the
+committed copies. The layout was unchanged. Both levels passed, the record
+check matched, and every own check passed, the new check of insertion delay
+and skew at every corner among them. The run took 18 minutes.
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS teq_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    clock_targets: PASS, 3 corners
+    PASS  drc          3 of 3 items passed, 756 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS teq_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+    clock_targets: PASS, 3 corners

@@ -47,17 +47,23 @@ signoff-asap7 signoff-ihp: signoff-%:
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
 	$(MAKE) KIT=$* checks clock-targets
 
-# insertion delay and skew of both clocks at every corner, from the macro's own timing
+# Insertion delay, skew and port-register skew of both clocks at every
+# corner, from the macro's own timing. Bad tables in the kit's time unit
+# carry the kit in their name.
+CLOCK_TARGET_CASES = $(filter-out %_asap7.tsv %_ihp.tsv,$(wildcard tests/cases/clock_targets_*.tsv)) \
+	$(wildcard tests/cases/clock_targets_*_$(KIT).tsv)
 .PHONY: clock-targets
 clock-targets: $(VIEW_TABLES)
 	python3 tests/clock_targets/clock_targets.py $(KIT) $(VIEW_TABLES)
-	@if python3 tests/clock_targets/clock_targets.py $(KIT) tests/cases/clock_targets_late.tsv > $(CHECKS_DIR)/clock_targets_case.log 2>&1; then \
-		echo "tests/cases/clock_targets_late.tsv: the check passed a late clock"; exit 1; \
-	elif grep -q 'clock_targets: FAIL,' $(CHECKS_DIR)/clock_targets_case.log; then \
-		echo "tests/cases/clock_targets_late.tsv: rejected as it must be"; \
-	else \
-		echo "tests/cases/clock_targets_late.tsv: the check stopped without a verdict"; cat $(CHECKS_DIR)/clock_targets_case.log; exit 1; \
-	fi
+	@for case in $(CLOCK_TARGET_CASES); do \
+		if python3 tests/clock_targets/clock_targets.py $(KIT) $$case > $(CHECKS_DIR)/clock_targets_case.log 2>&1; then \
+			echo "$$case: the check passed a bad table"; cat $(CHECKS_DIR)/clock_targets_case.log; exit 1; \
+		elif grep -q 'clock_targets: FAIL,' $(CHECKS_DIR)/clock_targets_case.log; then \
+			echo "$$case: rejected as it must be"; grep -m 1 'FAIL' $(CHECKS_DIR)/clock_targets_case.log; \
+		else \
+			echo "$$case: the check stopped without a verdict"; cat $(CHECKS_DIR)/clock_targets_case.log; exit 1; \
+		fi; \
+	done
 
 # hand-off package for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of one kit
 DELIVER_DIR := $(KIT_BUILD)/deliver

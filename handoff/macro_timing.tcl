@@ -4,3 +4,4 @@ set corner $::env(CORNER)
 
 read_macro $corner
 measure_ports $::env(TABLE)
+measure_port_skew $::env(TABLE)

@@ -72,3 +72,76 @@ proc measure_ports {file} {
     }
     close $table
 }
+
+# clock pin of the register that holds one end of a path, or nothing at a port
+proc register_clock_pin {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    return [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"]
+}
+
+# Clock arrival at every register with a path to or from a data port,
+# against the mean arrival of all registers of its clock. Setup paths are
+# enough because hold paths join the same registers. Arrivals are read only
+# after every path is found, because the timer crashed when a pin's arrival
+# was read while the paths of a search were still in use.
+proc measure_port_skew {file} {
+    global asynchronous_inputs
+    set registers [dict create clk {} hclk {}]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {clk hclk} || $name in $asynchronous_inputs} continue
+        if {[get_property $port direction] eq "input"} {
+            set paths [find_timing_paths -path_delay max -from $port -group_path_count 100000 -endpoint_path_count 1]
+            set end endpoint
+            set clock_end endpoint_clock
+        } else {
+            set paths [find_timing_paths -path_delay max -to $port -group_path_count 100000 \
+                -endpoint_path_count 100000 -unique_paths_to_endpoint]
+            set end startpoint
+            set clock_end startpoint_clock
+        }
+        foreach path $paths {
+            set pin [register_clock_pin [get_property $path $end]]
+            if {$pin eq ""} continue
+            set clock [get_name [get_property $path $clock_end]]
+            if {![dict exists $registers $clock]} {
+                error "port_timing: $name has a path clocked by $clock"
+            }
+            dict set registers $clock [get_full_name $pin] $pin
+        }
+    }
+
+    set table [open $file a]
+    foreach clock {clk hclk} {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -rise_clock $clock -clock_pins] {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+        set port_pins [dict get $registers $clock]
+        if {$count == 0 || [dict size $port_pins] == 0} {
+            close $table
+            error "port_timing: $clock has $count registers, [dict size $port_pins] of them on port paths"
+        }
+        if {[llength [all_registers -fall_clock $clock]] > 0} {
+            close $table
+            error "port_timing: $clock has registers on its falling edge, which the skew leaves out"
+        }
+        set mean [expr {$sum / $count}]
+        set worst 0.0
+        set worst_pin ""
+        dict for {name pin} $port_pins {
+            set deviation [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+            if {$deviation >= $worst} {
+                set worst $deviation
+                set worst_pin $name
+            }
+        }
+        puts "port_timing: $clock port skew $worst at $worst_pin, mean $mean of $count registers, [dict size $port_pins] on port paths"
+        puts $table [join [list port_skew $clock $clock $worst] \t]
+    }
+    close $table
+}

@@ -51,6 +51,9 @@ def main():
         kind, name = key
         if name in args.skip:
             continue
+        # no liberty arc states the port-register skew, which the clock targets check holds
+        if kind == "port_skew" and key not in view:
+            continue
         if key not in macro or key not in view:
             failures.append(f"{kind} {name}: only in the {'macro' if key in macro else 'view'}")
             continue

@@ -96,8 +96,10 @@ reset-x-cases: $(CHECKS_DIR)/models/models.txt
 		if bash tests/reset_x/run_reset_x.sh $$dir $$dir/sources.f $(word 1,$(CHECKS_PERIODS)) $(word 2,$(CHECKS_PERIODS)) \
 			$(CHECKS_SIM) > $$dir/result.txt 2>&1; then \
 			echo "$$case: the check passed a bad input"; cat $$dir/result.txt; exit 1; \
-		else \
+		elif grep -q 'unknown:' $$dir/result.txt; then \
 			echo "$$case: rejected as it must be"; grep -m 2 'unknown:' $$dir/result.txt; \
+		else \
+			echo "$$case: the check stopped without a verdict"; tail -5 $$dir/result.txt; exit 1; \
 		fi; \
 	done
 
@@ -118,8 +120,10 @@ scan-flush-cases: $(CHECKS_DIR)/models/models.txt
 	@if bash tests/scan_flush/run_scan_flush.sh $(SCAN_DIR)/rewire $(SCAN_DIR)/rewire/teq.v $(SCAN_REPORT) \
 		$(CHECKS_SHIFT_PS) $(CHECKS_SCAN_PINS) $(CHECKS_DIR)/models/models.txt $(CHECKS_SIM) > $(SCAN_DIR)/rewire/result.txt 2>&1; then \
 		echo "tests/cases/scan_flush_rewire.py: the check passed a broken chain"; cat $(SCAN_DIR)/rewire/result.txt; exit 1; \
-	else \
+	elif grep -q 'scan_flush: chain [0-9]*: FAIL' $(SCAN_DIR)/rewire/result.txt; then \
 		echo "tests/cases/scan_flush_rewire.py: rejected as it must be"; grep 'FAIL' $(SCAN_DIR)/rewire/result.txt; \
+	else \
+		echo "tests/cases/scan_flush_rewire.py: the check stopped without a verdict"; tail -5 $(SCAN_DIR)/rewire/result.txt; exit 1; \
 	fi
 
 # hand-off views of the routed macro

@@ -56,13 +56,8 @@ CLOCK_TARGET_CASES = $(filter-out %_asap7.tsv %_ihp.tsv,$(wildcard tests/cases/c
 clock-targets: $(VIEW_TABLES)
 	python3 tests/clock_targets/clock_targets.py $(KIT) $(VIEW_TABLES)
 	@for case in $(CLOCK_TARGET_CASES); do \
-		if python3 tests/clock_targets/clock_targets.py $(KIT) $$case > $(CHECKS_DIR)/clock_targets_case.log 2>&1; then \
-			echo "$$case: the check passed a bad table"; cat $(CHECKS_DIR)/clock_targets_case.log; exit 1; \
-		elif grep -q 'clock_targets: FAIL,' $(CHECKS_DIR)/clock_targets_case.log; then \
-			echo "$$case: rejected as it must be"; grep -m 1 'FAIL' $(CHECKS_DIR)/clock_targets_case.log; \
-		else \
-			echo "$$case: the check stopped without a verdict"; cat $(CHECKS_DIR)/clock_targets_case.log; exit 1; \
-		fi; \
+		python3 tests/clock_targets/clock_targets.py $(KIT) $$case > $(CHECKS_DIR)/clock_targets_case.log 2>&1; \
+		bash tests/reject.sh $$case $$? $(CHECKS_DIR)/clock_targets_case.log 'clock_targets: FAIL,' || exit 1; \
 	done
 
 # hand-off package for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of one kit

@@ -93,14 +93,9 @@ reset-x-cases: $(CHECKS_DIR)/models/models.txt
 		if cmp -s rtl/teq_$$module.sv $$dir/teq_$$module.sv; then echo "$$case: changes nothing in rtl/teq_$$module.sv"; exit 1; fi; \
 		{ echo tests/reset_x/teq_reset_x_tb.sv; printf '%s\n' $(CHECKS_RTL) | sed "s|^rtl/teq_$$module.sv$$|$$dir/teq_$$module.sv|"; \
 			sed 's/^/-v /' $(CHECKS_DIR)/models/models.txt; } > $$dir/sources.f; \
-		if bash tests/reset_x/run_reset_x.sh $$dir $$dir/sources.f $(word 1,$(CHECKS_PERIODS)) $(word 2,$(CHECKS_PERIODS)) \
-			$(CHECKS_SIM) > $$dir/result.txt 2>&1; then \
-			echo "$$case: the check passed a bad input"; cat $$dir/result.txt; exit 1; \
-		elif grep -q 'unknown:' $$dir/result.txt; then \
-			echo "$$case: rejected as it must be"; grep -m 2 'unknown:' $$dir/result.txt; \
-		else \
-			echo "$$case: the check stopped without a verdict"; tail -5 $$dir/result.txt; exit 1; \
-		fi; \
+		bash tests/reset_x/run_reset_x.sh $$dir $$dir/sources.f $(word 1,$(CHECKS_PERIODS)) $(word 2,$(CHECKS_PERIODS)) \
+			$(CHECKS_SIM) > $$dir/result.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir/result.txt 'unknown:' || exit 1; \
 	done
 
 # scan flush through every chain of the stitched netlist
@@ -117,14 +112,9 @@ scan-flush-cases: $(CHECKS_DIR)/models/models.txt
 	@mkdir -p $(SCAN_DIR)/rewire
 	@python3 tests/cases/scan_flush_rewire.py $(SCAN_NETLIST) $(SCAN_DIR)/netlist/chains.txt \
 		$(word 1,$(CHECKS_SCAN_PINS)) $(SCAN_DIR)/rewire/teq.v
-	@if bash tests/scan_flush/run_scan_flush.sh $(SCAN_DIR)/rewire $(SCAN_DIR)/rewire/teq.v $(SCAN_REPORT) \
-		$(CHECKS_SHIFT_PS) $(CHECKS_SCAN_PINS) $(CHECKS_DIR)/models/models.txt $(CHECKS_SIM) > $(SCAN_DIR)/rewire/result.txt 2>&1; then \
-		echo "tests/cases/scan_flush_rewire.py: the check passed a broken chain"; cat $(SCAN_DIR)/rewire/result.txt; exit 1; \
-	elif grep -q 'scan_flush: chain [0-9]*: FAIL' $(SCAN_DIR)/rewire/result.txt; then \
-		echo "tests/cases/scan_flush_rewire.py: rejected as it must be"; grep 'FAIL' $(SCAN_DIR)/rewire/result.txt; \
-	else \
-		echo "tests/cases/scan_flush_rewire.py: the check stopped without a verdict"; tail -5 $(SCAN_DIR)/rewire/result.txt; exit 1; \
-	fi
+	@bash tests/scan_flush/run_scan_flush.sh $(SCAN_DIR)/rewire $(SCAN_DIR)/rewire/teq.v $(SCAN_REPORT) \
+		$(CHECKS_SHIFT_PS) $(CHECKS_SCAN_PINS) $(CHECKS_DIR)/models/models.txt $(CHECKS_SIM) > $(SCAN_DIR)/rewire/result.txt 2>&1; \
+	bash tests/reject.sh tests/cases/scan_flush_rewire.py $$? $(SCAN_DIR)/rewire/result.txt 'scan_flush: chain [0-9]*: FAIL'
 
 # hand-off views of the routed macro
 HANDOFF_DIR := $(CHECKS_DIR)/handoff
@@ -213,14 +203,8 @@ views: $(VIEW_CHECK_INPUTS)
 # A bad view must be judged and rejected: $(1) label, $(2) view, $(3) corner
 # of the macro, $(4) folder
 define view_case
-	if $(call view_check,$(2),$(HANDOFF_DIR)/macro_$(3).tsv,$(3),$(4)) > $(4)/result.txt 2>&1; then \
-		echo "$(1): the check passed a bad view"; cat $(4)/result.txt; exit 1; \
-	elif grep -q '^views: .*: FAIL$$' $(4)/result.txt; then \
-		echo "$(1): rejected as it must be, $$(grep -c 'FAIL:' $(4)/result.txt) arcs off"; \
-		grep -m 3 'FAIL:' $(4)/result.txt; \
-	else \
-		echo "$(1): the check failed without judging the view"; tail -5 $(4)/result.txt; exit 1; \
-	fi
+	{ $(call view_check,$(2),$(HANDOFF_DIR)/macro_$(3).tsv,$(3),$(4)); } > $(4)/result.txt 2>&1; \
+	bash tests/reject.sh "$(1)" $$? $(4)/result.txt '^views: .*: FAIL$$' 'FAIL:'
 endef
 
 # The view of the second corner, held to the macro's timing at the first,
@@ -239,7 +223,7 @@ views-cases: $(VIEW_CHECK_INPUTS) $(wildcard tests/cases/views_*.py)
 	@for case in tests/cases/views_*.py; do \
 		dir=$(VIEW_CASE_DIR)/$$(basename $$case .py); mkdir -p $$dir; \
 		python3 $$case $(VIEW_CASE_LIB) $$dir/teq.lib || exit 1; \
-		$(call view_case,$$case,$$dir/teq.lib,$(VIEW_CASE_CORNER),$$dir); \
+		$(call view_case,$$case,$$dir/teq.lib,$(VIEW_CASE_CORNER),$$dir) || exit 1; \
 	done
 
 # Checked views for the chip, each with a first line that names this target.
@@ -280,11 +264,6 @@ flat-two-cases: $(HANDOFF_DIR)/teq_pair.v $(FLAT_SPEFS) handoff/flat_two.tcl
 	@mkdir -p $(HANDOFF_DIR)/flat_two
 	@for case in tests/cases/flat_two_*.tcl; do \
 		log=$(HANDOFF_DIR)/flat_two/$$(basename $$case .tcl).log; \
-		if $(call flat_two_run,$(word 1,$(FLAT_CORNERS)),$$case) > $$log 2>&1; then \
-			echo "$$case: the row passed a seam that misses"; exit 1; \
-		elif grep -q '^FAIL: .* across the seam misses' $$log; then \
-			echo "$$case: rejected as it must be"; grep '^FAIL' $$log; \
-		else \
-			echo "$$case: the run failed without judging the seam ($$log)"; tail -3 $$log; exit 1; \
-		fi; \
+		$(call flat_two_run,$(word 1,$(FLAT_CORNERS)),$$case) > $$log 2>&1; \
+		bash tests/reject.sh $$case $$? $$log '^FAIL: .* across the seam misses' || exit 1; \
 	done

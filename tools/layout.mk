@@ -64,13 +64,8 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 check-floorplan-cases: $(LAYOUT_DIR)/place.odb
 	@for case in tests/cases/floorplan_*.tcl; do \
 		log=$(LAYOUT_DIR)/$$(basename $$case .tcl).log; \
-		if $(LAYOUT_ENV) CASE=$(abspath $$case) openroad -exit -no_splash tests/check_floorplan.tcl > $$log 2>&1; then \
-			echo "$$case: the check passed a bad input"; exit 1; \
-		elif grep -q '^FAIL' $$log; then \
-			echo "$$case: rejected as it must be"; grep '^FAIL' $$log; \
-		else \
-			echo "$$case: the check stopped without a verdict"; tail -3 $$log; exit 1; \
-		fi; \
+		$(LAYOUT_ENV) CASE=$(abspath $$case) openroad -exit -no_splash tests/check_floorplan.tcl > $$log 2>&1; \
+		bash tests/reject.sh $$case $$? $$log '^FAIL' || exit 1; \
 	done
 
 FORCE:

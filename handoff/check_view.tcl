@@ -16,3 +16,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_load $port_load [all_outputs]
 
 measure_ports $::env(TABLE)
+
+drive_ports
+measure_ports $::env(TABLE) _driven

@@ -5,6 +5,19 @@
 # latency, which no Liberty arc states, so no path is timed from it.
 set asynchronous_inputs {rst_n}
 
+# A second condition away from the table's first points: an input slew
+# between two of its indices on every input, clocks too, and four times the
+# constrained load on every output. Arcs measured there carry the suffix
+# _driven.
+set driven_slew [dict get {asap7 30 ihp 0.25} $kit]
+set driven_load_scale 4
+
+proc drive_ports {} {
+    global driven_slew driven_load_scale port_load
+    set_input_transition $driven_slew [all_inputs]
+    set_load [expr {$driven_load_scale * $port_load}] [all_outputs]
+}
+
 proc port_clock {name} {
     if {[string match ahb_* $name] || $name in {hresetn scan_in[7] scan_out[7]}} {
         return hclk
@@ -21,7 +34,7 @@ proc worst_path {delay args} {
     return $worst
 }
 
-proc measure_ports {file} {
+proc measure_ports {file {suffix ""}} {
     global asynchronous_inputs
     set inputs {}
     set outputs {}
@@ -39,15 +52,15 @@ proc measure_ports {file} {
         }
     }
 
-    set table [open $file w]
+    set table [open $file [expr {$suffix eq "" ? "w" : "a"}]]
     foreach port $inputs {
         set name [get_full_name $port]
         set clock [port_clock $name]
         set period [get_property [get_clocks $clock] period]
         set late [worst_path max -from $port]
         set early [worst_path min -from $port]
-        puts $table [join [list setup $name $clock [expr {$late eq "" ? "none" : $period - $late}]] \t]
-        puts $table [join [list hold $name $clock [expr {$early eq "" ? "none" : -$early}]] \t]
+        puts $table [join [list setup$suffix $name $clock [expr {$late eq "" ? "none" : $period - $late}]] \t]
+        puts $table [join [list hold$suffix $name $clock [expr {$early eq "" ? "none" : -$early}]] \t]
     }
     foreach port $outputs {
         set name [get_full_name $port]
@@ -55,8 +68,8 @@ proc measure_ports {file} {
         set period [get_property [get_clocks $clock] period]
         set late [worst_path max -to $port]
         set early [worst_path min -to $port]
-        puts $table [join [list output_max $name $clock [expr {$late eq "" ? "none" : $period - $late}]] \t]
-        puts $table [join [list output_min $name $clock [expr {$early eq "" ? "none" : $early}]] \t]
+        puts $table [join [list output_max$suffix $name $clock [expr {$late eq "" ? "none" : $period - $late}]] \t]
+        puts $table [join [list output_min$suffix $name $clock [expr {$early eq "" ? "none" : $early}]] \t]
     }
 
     # insertion delay of rising edges at the registers, or at the macro pin
@@ -67,8 +80,8 @@ proc measure_ports {file} {
             close $table
             error "port_timing: no latency of $clock in\n$text"
         }
-        puts $table [join [list latency_min $clock $clock $low] \t]
-        puts $table [join [list latency_max $clock $clock $high] \t]
+        puts $table [join [list latency_min$suffix $clock $clock $low] \t]
+        puts $table [join [list latency_max$suffix $clock $clock $high] \t]
     }
     close $table
 }

@@ -177,10 +177,14 @@ $(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(V
 # the macro's own port timing at each corner, read from the DEF as sign-off reads it
 $(HANDOFF_DIR)/macro_%.tsv: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(VIEW_SDC) handoff/macro_timing.tcl \
 		handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
-	$(CHECKS_OPEN_ENV) CORNER=$* TABLE=$@ DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) \
+	rm -f $@ $@.part
+	$(CHECKS_OPEN_ENV) CORNER=$* TABLE=$@.part DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) \
 		$(CHECKS_OPEN_TOOL) handoff/macro_timing.tcl > $(@D)/macro_$*.log 2>&1 \
-		|| { tail -5 $(@D)/macro_$*.log; rm -f $@; exit 1; }
-	@test -s $@
+		|| { tail -5 $(@D)/macro_$*.log; exit 1; }
+	$(CHECKS_OPEN_ENV) CORNER=$* TABLE=$@.part DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) \
+		DRIVEN=1 $(CHECKS_OPEN_TOOL) handoff/macro_timing.tcl > $(@D)/macro_$*_driven.log 2>&1 \
+		|| { tail -5 $(@D)/macro_$*_driven.log; exit 1; }
+	mv $@.part $@
 
 # view of one corner against the macro: $(1) view, $(2) macro table, $(3) corner, $(4) folder
 view_check = { $(CHECKS_OPEN_ENV) VIEW=$(1) TABLE=$(4)/view_$(3).tsv WRAPPER=$(HANDOFF_DIR)/teq_view.v \

@@ -16,7 +16,8 @@ IHP slow, typical, fast). Sign-off holds them to a fresh build of the routed
 layout, and ``make update-views KIT=...`` renews them. Each Liberty view was
 written in a session of its own with one corner loaded, and its port arcs and
 clock insertion delay agree with the macro's own timing within 5%
-(``make views``). The netlist (``final.v``) and GDS come from ``make finish``,
+(``make views``), both with ideal input edges at the SDC's port load and with
+a 30 ps (IHP 0.25 ns) input slew at four times that load. The netlist (``final.v``) and GDS come from ``make finish``,
 the parasitics of each corner (``teq_CORNER.spef``) from ``make handoff``, and
 the constraints are those in ``constraints/``. ``make deliver KIT=...``
 gathers all of them for one kit in ``build/KIT/deliver``. The SDC takes its
@@ -103,6 +104,18 @@ workload's power, is part of the chip's 2% budget per rail.
    * - supply strap pitch
      - 5.4 um
      - 72.96 um
+
+Fill and density
+----------------
+
+The macro carries standard-cell fill in its rows but no metal or front-end
+density fill, and no TopMetal2. The kit's density rules are therefore left to
+the chip's fill, which must cover the macro's free area. On IHP the unfilled
+macro is below the global minimum density of Activ, Metal1 to Metal5,
+TopMetal1 and TopMetal2, and below the 25% coverage of Metal2 to Metal5 in
+every 800 um window (``runs/density_probe.rst``). Fill inside the outline
+adds coupling capacitance that the delivered parasitics do not contain, so
+the chip's timing must allow for it.
 
 Test
 ----

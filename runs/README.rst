@@ -86,3 +86,25 @@ standard-cell area without fill.
      - 0
      - 3,994 / 649,036
      - first_signoff
+   * - views at a driven condition
+     - both
+     - 13183af
+     - views at every corner, at zero slew and at a driven condition
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_views
+   * - density probe
+     - IHP
+     - 5dc126e
+     - sign-off DRC with the density rules, on the signed-off GDS
+     -
+     -
+     -
+     -
+     - 12 density rules below their minimum
+     -
+     - density_probe

@@ -108,3 +108,14 @@ standard-cell area without fill.
      - 12 density rules below their minimum
      -
      - density_probe
+   * - clean rebuild with the lock
+     - both
+     - dd9020f
+     - sign-off from a clean checkout beside the locked limits, SIGNOFF PASS on both, figures within the record
+     - +54 ps / +0.232 ns
+     - 0
+     - +11 ps / +0.033 ns
+     - as first sign-off
+     - 0
+     - 3,994 / 649,036
+     - first_signoff

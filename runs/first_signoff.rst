@@ -170,3 +170,28 @@ and skew at every corner among them. The run took 18 minutes.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS teq_ihp: 30 passed; not applicable: frozen, macros, levels, faults
     clock_targets: PASS, 3 corners
+
+Clean rebuild with the lock
+---------------------------
+
+``make signoff`` ran again in a clean checkout of commit dd9020f placed beside
+the locked limits, so that the lock check ran too. It rebuilt both kits from
+the RTL to GDS and signed them off in 23 minutes, with every figure of the
+report as before and every own check passing, the views at their driven
+condition among them.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS teq_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    clock_targets: PASS, 3 corners
+    SIGNOFF PASS teq_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+    clock_targets: PASS, 3 corners
+
+The two-instance run gave +491 ps setup and +113 ps hold across the seam on
+ASAP7, and +2.57 ns and +0.42 ns on IHP. These differ from the first
+sign-off's figures, although the layouts are the same, because the
+hand-off parasitics that it reads have since been extracted with the kit's
+cut resistances and, on IHP, with the capacitance spread of the kit's rule
+sets (``runs/handoff_views.rst``).

@@ -17,12 +17,22 @@ layout, and ``make update-views KIT=...`` renews them. Each Liberty view was
 written in a session of its own with one corner loaded, and its port arcs and
 clock insertion delay agree with the macro's own timing within 5%
 (``make views``), both with ideal input edges at the SDC's port load and with
-a 30 ps (IHP 0.25 ns) input slew at four times that load. The netlist (``final.v``) and GDS come from ``make finish``,
-the parasitics of each corner (``teq_CORNER.spef``) from ``make handoff``, and
-the constraints are those in ``constraints/``. ``make deliver KIT=...``
-gathers all of them for one kit in ``build/KIT/deliver``. The SDC takes its
-port budgets from the mean clock arrival through ``at_mean_arrival``, which
-the sign-off installation provides in ``/opt/signoff/sdc.tcl``.
+a 30 ps (IHP 0.25 ns) input slew at four times that load.
+
+The netlist (``final.v``) and GDS come from ``make finish``, the parasitics
+of each corner (``teq_CORNER.spef``) from ``make handoff``, and the
+constraints are those in ``constraints/``. ``make deliver KIT=...`` gathers
+all of them for one kit in ``build/KIT/deliver``. The SDC takes its port
+budgets from the mean clock arrival through ``at_mean_arrival``, which the
+sign-off installation provides in ``/opt/signoff/sdc.tcl``.
+
+The LEF states the L as a polygon on the ``OVERLAP`` layer and keeps its
+obstructions out of the notch. Neither kit's technology LEF defines that
+layer, so OpenROAD drops the polygon with a warning (ODB-0176) and sees the
+macro's bounding box. A chip flow either defines the layer in its own
+technology LEF (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``), for a tool
+that honours it, or places the converter interface in the notch as fixed
+cells.
 
 Placement in a row
 ------------------

@@ -37,34 +37,7 @@ module teq_reset_x_tb;
   wire ahb_resp;
   wire [7:0] scan_out;
 
-  teq dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .rx_valid(rx_valid),
-    .rx_data(rx_data),
-    .ref_in_data(ref_in_data),
-    .ref_in_start(ref_in_start),
-    .ref_out_data(ref_out_data),
-    .ref_out_start(ref_out_start),
-    .fft_valid(fft_valid),
-    .fft_data(fft_data),
-    .hclk(hclk),
-    .hresetn(hresetn),
-    .ahb_sel(ahb_sel),
-    .ahb_addr(ahb_addr),
-    .ahb_trans(ahb_trans),
-    .ahb_write(ahb_write),
-    .ahb_size(ahb_size),
-    .ahb_wdata(ahb_wdata),
-    .ahb_ready(ahb_ready),
-    .ahb_rdata(ahb_rdata),
-    .ahb_readyout(ahb_readyout),
-    .ahb_resp(ahb_resp),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  teq dut (.*);
 
   // clocks
   bit clocks_on = 1'b0;

@@ -26,7 +26,7 @@ ci-kit:
 	$(MAKE) synth floorplan place
 	$(MAKE) equiv-placed
 	signoff run signoff/teq_$(KIT).toml --early $(KIT_BUILD)/layout/place.def --out $(CI_DIR)/$(KIT)/early
-	$(MAKE) check-floorplan check-floorplan-cases
+	$(MAKE) check-floorplan check-floorplan-cases check-flow check-flow-cases
 
 # small layout pictures for the documents
 .PHONY: picture

@@ -19,7 +19,7 @@ layout_inputs.cts := $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb flow/cts.tcl
 layout_inputs.route := $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb flow/route.tcl
 layout_inputs.finish := $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb flow/finish.tcl flow/layout_gds.py
 
-.PHONY: $(LAYOUT_STAGES) layout-clean check-floorplan check-floorplan-cases
+.PHONY: $(LAYOUT_STAGES) layout-clean check-floorplan check-floorplan-cases check-flow check-flow-cases
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
@@ -65,6 +65,19 @@ check-floorplan-cases: $(LAYOUT_DIR)/place.odb
 	@for case in tests/cases/floorplan_*.tcl; do \
 		log=$(LAYOUT_DIR)/$$(basename $$case .tcl).log; \
 		$(LAYOUT_ENV) CASE=$(abspath $$case) openroad -exit -no_splash tests/check_floorplan.tcl > $$log 2>&1; \
+		bash tests/reject.sh $$case $$? $$log '^FAIL' || exit 1; \
+	done
+
+# the placement stage's checks on its database, and their bad inputs
+check-flow: $(LAYOUT_DIR)/place.odb
+	@$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit tests/check_flow.tcl > $(LAYOUT_DIR)/check_flow.log 2>&1 || \
+		{ grep -E '^(FAIL|check_flow|Error)|\[ERROR' $(LAYOUT_DIR)/check_flow.log; exit 1; }
+	@grep '^check_flow' $(LAYOUT_DIR)/check_flow.log
+
+check-flow-cases: $(LAYOUT_DIR)/place.odb
+	@for case in tests/cases/flow_*.tcl; do \
+		log=$(LAYOUT_DIR)/$$(basename $$case .tcl).log; \
+		$(LAYOUT_ENV) CASE=$(abspath $$case) $(LAYOUT_TOOL) -exit tests/check_flow.tcl > $$log 2>&1; \
 		bash tests/reject.sh $$case $$? $$log '^FAIL' || exit 1; \
 	done
 

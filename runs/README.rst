@@ -110,7 +110,7 @@ standard-cell area without fill.
      - density_probe
    * - clean rebuild with the lock
      - both
-     - dd9020f
+     - dd9020f, bd7221c
      - sign-off from a clean checkout beside the locked limits, SIGNOFF PASS on both, figures within the record
      - +54 ps / +0.232 ns
      - 0

@@ -195,3 +195,7 @@ sign-off's figures, although the layouts are the same, because the
 hand-off parasitics that it reads have since been extracted with the kit's
 cut resistances and, on IHP, with the capacitance spread of the kit's rule
 sets (``runs/handoff_views.rst``).
+
+After the testbench's instance of ``teq`` was connected by name (commit
+bd7221c), the same clean run was repeated. Both levels passed again with the
+same figures, the two-instance results among them, in 29 minutes.

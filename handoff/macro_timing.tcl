@@ -6,11 +6,17 @@ set corner $::env(CORNER)
 read_macro $corner
 
 # The timer keeps a net's reduced parasitics through a later set_load, so
-# the driven condition is timed in a session of its own.
-if {[info exists ::env(DRIVEN)]} {
-    drive_ports
-    measure_ports $::env(TABLE) _driven
-} else {
-    measure_ports $::env(TABLE)
-    measure_port_skew $::env(TABLE)
+# each condition of the ports is timed in a session of its own.
+switch $::env(CONDITION) {
+    ideal {
+        measure_ports $::env(TABLE)
+        measure_port_skew $::env(TABLE)
+    }
+    driven {
+        drive_ports
+        measure_ports $::env(TABLE) _driven
+    }
+    default {
+        error "macro_timing: no condition $::env(CONDITION)"
+    }
 }

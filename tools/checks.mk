@@ -174,16 +174,16 @@ $(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(V
 		|| { tail -5 $(@D)/writer_$*.log; rm -f $@; exit 1; }
 	@test -s $@
 
-# the macro's own port timing at each corner, read from the DEF as sign-off reads it
+# the macro's own port timing at each corner, read from the DEF as sign-off
+# reads it, in one session for each condition of the ports
 $(HANDOFF_DIR)/macro_%.tsv: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(VIEW_SDC) handoff/macro_timing.tcl \
 		handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
 	rm -f $@ $@.part
-	$(CHECKS_OPEN_ENV) CORNER=$* TABLE=$@.part DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) \
-		$(CHECKS_OPEN_TOOL) handoff/macro_timing.tcl > $(@D)/macro_$*.log 2>&1 \
-		|| { tail -5 $(@D)/macro_$*.log; exit 1; }
-	$(CHECKS_OPEN_ENV) CORNER=$* TABLE=$@.part DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) \
-		DRIVEN=1 $(CHECKS_OPEN_TOOL) handoff/macro_timing.tcl > $(@D)/macro_$*_driven.log 2>&1 \
-		|| { tail -5 $(@D)/macro_$*_driven.log; exit 1; }
+	for condition in ideal driven; do \
+		$(CHECKS_OPEN_ENV) CORNER=$* CONDITION=$$condition TABLE=$@.part DEF=$(HANDOFF_DEF) \
+			SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) $(CHECKS_OPEN_TOOL) handoff/macro_timing.tcl \
+			> $(@D)/macro_$*_$$condition.log 2>&1 || { tail -5 $(@D)/macro_$*_$$condition.log; exit 1; }; \
+	done
 	mv $@.part $@
 
 # view of one corner against the macro: $(1) view, $(2) macro table, $(3) corner, $(4) folder

@@ -94,3 +94,10 @@ max = 8
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 11
+
+# outline frozen with the RTL: the L's bounding box at 58% utilization
+# outside the notch (70.416 by 105.84 um, 7,452.8 um2), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 7378
+max = 7527

@@ -94,3 +94,10 @@ max = 8
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 11
+
+# outline frozen with the RTL: the L's bounding box at 58% utilization
+# outside the notch (898.56 by 1,353.24 um, 1,215,967 um2), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 1203800
+max = 1228100

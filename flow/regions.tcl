@@ -150,8 +150,27 @@ for {set band 0} {$band < $bands} {incr band} {
 }
 
 # training clock gate
-set gate [matching_insts {u_core[./]u_cg[./]*}]
-set gate [lindex [lmap inst $gate { expr {[[$inst getMaster] isSequential] || [string match *GCLK* [lmap term [[$inst getMaster] getMTerms] {$term getName}]] ? $inst : [continue]} }] 0]
+# The gate is the first cell under u_cg that is sequential or has a
+# GCLK pin.
+proc is_clock_gate {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+        return 1
+    }
+    foreach term [$master getMTerms] {
+        if {[string match *GCLK* [$term getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set gate ""
+foreach inst [matching_insts {u_core[./]u_cg[./]*}] {
+    if {[is_clock_gate $inst]} {
+        set gate $inst
+        break
+    }
+}
 if {$gate eq ""} { fail "regions: the training clock gate is missing" }
 set x [expr {round([snap_x $middle] * $dbu)}]
 set y [expr {round(($centre - $gap / 2) * $dbu)}]

@@ -3,7 +3,7 @@ LAYOUT_NETLIST ?= $(KIT_BUILD)/synth/teq.v
 LAYOUT_SDC ?= constraints/teq_func.sdc
 LAYOUT_THREADS ?= 4
 LAYOUT_TOOL ?= laypnr
-LAYOUT_STAGES := floorplan place cts route finish
+LAYOUT_STAGES := floorplan place cts route eco finish
 
 LAYOUT_ENV = KIT=$(KIT) \
 	RESULTS=$(abspath $(LAYOUT_DIR)) \
@@ -17,7 +17,9 @@ layout_inputs.floorplan := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) flow/floorplan.tcl
 layout_inputs.place := $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
 layout_inputs.cts := $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb flow/cts.tcl
 layout_inputs.route := $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb flow/route.tcl
-layout_inputs.finish := $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb flow/finish.tcl flow/layout_gds.py
+layout_inputs.eco := $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_timing.tcl \
+	handoff/extract.tcl handoff/setup.tcl
+layout_inputs.finish := $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/layout_gds.py
 
 .PHONY: $(LAYOUT_STAGES) layout-clean check-floorplan check-floorplan-cases check-flow check-flow-cases
 
@@ -25,6 +27,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 finish: $(LAYOUT_DIR)/final.gds
 
 # The digest file is rewritten only when the digests differ, so a stage is
@@ -40,7 +43,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	@rm -f $$@
 	@$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || \
 		{ grep -E '^(FAIL|Error)|\[ERROR' $(LAYOUT_DIR)/$(1).log | tail -20; rm -f $$@; exit 1; }
-	@grep -E '^(worst slack|tns|utilization|slvt share|region|scan: chain)' $(LAYOUT_DIR)/$(1).log || true
+	@grep -E '^(worst slack|tns|utilization|slvt share|region|scan: chain|eco)' $(LAYOUT_DIR)/$(1).log || true
 endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
@@ -51,6 +54,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/finish.odb flow/layout_gds.py
 		-rd picture=final.png -r $(abspath flow/layout_gds.py) > layout_gds.log 2>&1 || \
 		{ tail -5 layout_gds.log; rm -f final.gds; exit 1; }
 	@grep '^layout_gds' $(LAYOUT_DIR)/layout_gds.log
+
+# floorplan picture by KLayout, from the DEF and the cell LEFs
+$(LAYOUT_DIR)/final_floorplan.png: $(LAYOUT_DIR)/finish.odb flow/layout_picture.py
+	@cd $(LAYOUT_DIR) && klayout -zz -rd views=views.txt -rd layout_def=final.def \
+		-rd picture=final_floorplan.png -r $(abspath flow/layout_picture.py) > layout_picture.log 2>&1 || \
+		{ tail -5 layout_picture.log; rm -f final_floorplan.png; exit 1; }
+	@grep '^layout_picture' $(LAYOUT_DIR)/layout_picture.log
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)

@@ -32,9 +32,9 @@ ci-kit:
 .PHONY: picture
 picture: doc/images/teq_$(KIT).png
 
-doc/images/teq_$(KIT).png: $(KIT_BUILD)/layout/final.png
+doc/images/teq_$(KIT).png: $(KIT_BUILD)/layout/final_floorplan.png
 	@mkdir -p $(@D)
-	convert $< -resize 300x -colors 64 $@
+	cp $< $@
 
 # every level from the committed files to GDS, then sign-off one level at a time and the project's own checks
 SIGNOFF_FLAGS ?=
@@ -45,7 +45,21 @@ signoff:
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* checks clock-targets
+	$(MAKE) KIT=$* checks clock-targets closure-cases
+
+# closure record of a level from its last sign-off, renewed by hand like the views
+SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)
+CLOSURE_CASE_DIR = $(BUILD)/checks/$(KIT)/closure
+.PHONY: closure closure-cases
+closure:
+	python3 runs/closure_record.py $(SIGNOFF_DIR) runs/closure_$(KIT).rst
+
+closure-cases:
+	@rm -rf $(CLOSURE_CASE_DIR) && mkdir -p $(CLOSURE_CASE_DIR)
+	python3 tests/cases/closure_hold_truncated.py $(SIGNOFF_DIR) $(CLOSURE_CASE_DIR)/hold_truncated
+	@python3 runs/closure_record.py $(CLOSURE_CASE_DIR)/hold_truncated $(CLOSURE_CASE_DIR)/record.rst \
+		> $(CLOSURE_CASE_DIR)/result.txt 2>&1; \
+		bash tests/reject.sh tests/cases/closure_hold_truncated.py $$? $(CLOSURE_CASE_DIR)/result.txt '^closure_record: error:'
 
 # Insertion delay, skew and port-register skew of both clocks at every
 # corner, from the macro's own timing. Bad tables in the kit's time unit

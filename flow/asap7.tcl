@@ -117,5 +117,18 @@ foreach vt {R L SL} {
     }
 }
 
+# eco
+# Hold at the fast corner is raised to 20 ps, twice the hold uncertainty, so
+# that a chip whose clock balancing or extraction differs from the macro's by
+# a few ps still meets it. The shortest paths are scan connections and bus
+# inputs. The repair aims 2 ps higher for the wires that the router then
+# changes, and a buffer that mends what it leaves goes only where setup has
+# 0.1 ns to spare.
+set eco_corner(slow) SS
+set eco_corner(fast) FF
+set eco_hold_target 20
+set eco_hold_margin 22
+set eco_setup_floor 100
+
 # picture
 set picture_layers {^\S+\s+/\s+\S+\s+(M[1-6]|V[1-5]) drawing}

@@ -100,5 +100,17 @@ set clock_layers Metal2-Metal5
 set top_layer Metal5
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
+# eco
+# Hold at the fast corner is raised to 0.1 ns, twice the hold uncertainty,
+# so that a chip whose clock balancing or extraction differs from the
+# macro's still meets it. The shortest paths are scan and bus inputs. The
+# repair aims 10 ps higher for the wires that the router then changes, and a
+# buffer that mends what it leaves goes only where setup has 0.6 ns to spare.
+set eco_corner(slow) slow_1p08V_125C
+set eco_corner(fast) fast_1p32V_m40C
+set eco_hold_target 0.1
+set eco_hold_margin 0.11
+set eco_setup_floor 0.6
+
 # picture
 set picture_layers {^(Metal[1-5]|Via[1-4]|TopMetal1|TopVia1)\.drawing}

@@ -1,0 +1,212 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/reports.tcl
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set root [file dirname $flow_dir]
+
+# The router's own extraction reads about 10% more wire capacitance than
+# sign-off's on ASAP7, so OpenROAD extracts and times the routed layout here
+# as sign-off does, one corner to a session. The sessions of one step run
+# side by side, a thread each.
+proc start_session {script label settings} {
+    set log $::results/eco_$label.log
+    set command [list env KIT=$::env(KIT) THREADS=1]
+    dict for {name value} $settings {
+        lappend command $name=$value
+    }
+    lappend command openroad -no_splash -threads 1 -exit $script >& $log
+    return [list [open |$command w] $log]
+}
+
+proc finish_sessions {sessions} {
+    set logs {}
+    foreach session $sessions {
+        lassign $session channel log
+        if {[catch {close $channel}]} {
+            puts [exec tail -5 $log]
+            fail "eco: a session failed, see $log"
+        }
+        lappend logs $log
+    }
+    return $logs
+}
+
+proc extract_layout {tag} {
+    set def $::results/eco_$tag.def
+    write_def $def
+    set sessions {}
+    foreach corner {slow fast} {
+        lappend sessions [start_session $::root/handoff/extract.tcl extract_${tag}_$corner \
+            [dict create CORNER $::eco_corner($corner) DEF $def SPEF $::results/eco_${tag}_$corner.spef]]
+    }
+    finish_sessions $sessions
+    return $def
+}
+
+# Worst slacks and limit violations of one layout in every mode and corner,
+# and the endpoints under the hold target at the fast corner
+proc time_layout {tag def} {
+    set sessions {}
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            lappend sessions [start_session $::flow_dir/eco_timing.tcl timing_${tag}_${mode}_$corner \
+                [dict create CORNER $::eco_corner($corner) DEF $def SPEF $::results/eco_${tag}_$corner.spef \
+                    MODE $mode HOLD_TARGET $::eco_hold_target]]
+        }
+    }
+    set ::violations 0
+    set ::under_target 0
+    foreach log [finish_sessions $sessions] {
+        set result [regexp -inline -line {^eco_timing: .*violations (\d+) under_target (\d+)$} [exec cat $log]]
+        if {$result eq ""} { fail "eco: no timing result in $log" }
+        lassign $result line violations short
+        regexp {timing_[a-z]+_([a-z]+)_([a-z]+)\.log$} $log -> mode corner
+        puts "eco $tag $mode $corner: [string range $line 12 end]"
+        incr ::violations $violations
+        if {$corner eq "fast"} {
+            set ::under_target [expr {max($::under_target, $short)}]
+        }
+    }
+}
+
+# routed layout as sign-off sees it
+set before [extract_layout route]
+time_layout route $before
+if {$violations == 0 && $under_target == 0} {
+    puts "eco: nothing misses and no hold is under the target, so the routed layout is kept unchanged"
+    write_stage eco
+    exit 0
+}
+puts "eco: $violations violations and $under_target endpoints under the hold target to repair"
+
+# repair on the extracted parasitics
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+set block [ord::get_db_block]
+set pins_before [net_pins]
+set masters_before [cell_masters]
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco_route_$corner.spef
+}
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+read_constraints
+repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_pin_swap
+
+# The repair leaves a few endpoints under the margin. Each gets a buffer of
+# its own ahead of the pin, placed at the register, where setup has room
+# for it both at the pin and at the driver, whose other loads the buffer
+# would slow.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set setup_floor [sta::time_ui_sta $eco_setup_floor]
+for {set round 1} {$round <= 3} {incr round} {
+    set mended 0
+    foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        set pin [$end pin]
+        set through [concat [list $pin] [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+            -filter "direction == output"]]
+        set setup [find_timing_paths -path_delay max -through $through -group_path_count 1]
+        if {$setup ne "" && [[lindex $setup 0] slack] < $setup_floor} {
+            puts "eco: [get_full_name $pin] is left, as its driver has too little setup slack for another load"
+            continue
+        }
+        set load [sta::sta_to_db_inst [$pin instance]]
+        set location [lmap value [$load getLocation] {expr {double($value) / $dbu}}]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location -buffer_name eco_hold \
+            -net_name eco_hold
+        incr mended
+    }
+    puts "eco: round $round put a hold buffer ahead of $mended endpoints"
+    if {$mended == 0} break
+}
+adopt_new_cells
+
+# only new and resized cells move
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        incr changed
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: $changed new or resized cells"
+
+# nets whose pins changed or moved are routed again
+set masters_after [cell_masters]
+set rerouted 0
+dict for {name pins} [net_pins] {
+    set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    foreach pin $pins {
+        set inst [lindex [split $pin /] 0]
+        if {![dict exists $masters_before $inst] || [dict get $masters_before $inst] ne [dict get $masters_after $inst]} {
+            set moved 1
+        }
+    }
+    if {!$moved} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
+set bottom [lindex [split $signal_layers -] 0]
+set top [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+
+# antennas of the new wires
+if {[check_antennas -report_file $results/eco_antenna.rpt]} {
+    repair_antennas
+    detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+    if {[check_antennas -report_file $results/eco_antenna.rpt]} {
+        fail "eco: antenna violations remain after repair"
+    }
+}
+# The router marks the rx_* pins at the notch edge, which no other checker
+# reports, so only markers beyond the routed stage's count fail.
+proc router_markers {report} {
+    return [regexp -all -line {violation type} [exec cat $report]]
+}
+set markers [router_markers $results/eco_drc.rpt]
+set known [router_markers $results/route_drc.rpt]
+puts "eco: the router reports $markers markers, $known after routing"
+if {$markers > $known} { fail "eco: the router left [expr {$markers - $known}] new violations" }
+
+# results
+write_stage eco
+set after [extract_layout eco]
+time_layout eco $after
+puts "eco: $violations violations and $under_target endpoints under the hold target remain"
+if {$violations} { fail "eco: the repaired layout misses timing or a limit" }

@@ -24,7 +24,7 @@ their plusargs (see the testbench section of the README).
      - The rounding constant enters before the shift, so the stepped tap is
        rounded half-up (specification, Arithmetic).
      - bench run ``test=ties`` (exact halves of both signs at several STEP
-       values, bit-exact against the model)
+       values, bit-exact against the model); fault ``rounding_before_negation``
    * - R2
      - "Refused while training runs" was undefined. A tap write after TRAIN
        was cleared mid-block was accepted and then overwritten by the block's
@@ -35,7 +35,7 @@ their plusargs (see the testbench section of the README).
        already due. Convergence clears TRAIN and sets CONVERGED. A CTRL write
        wins over the hardware's clear in the same cycle (specification,
        Training).
-     - bench run ``test=control``
+     - bench run ``test=control``; fault ``refusal_by_train``
    * - R3
      - Resets cleared the channel's held words while the other clock sampled
        them, so a read could return a mixed word as OKAY, or a refused access
@@ -45,7 +45,7 @@ their plusargs (see the testbench section of the README).
        copies a held word once, on first sight of the handshake. The fabric's
        copy of the compute reset resets to "in reset" (specification,
        Clock-crossing channel and Resets).
-     - bench run ``test=resets``
+     - bench run ``test=resets``; fault ``response_words_reset``
    * - R4
      - A 12 by 12 product and its 24-bit adder in one stage needs about
        1,020 ps on LVT at SS, and the multipliers are too large a share of
@@ -66,7 +66,8 @@ their plusargs (see the testbench section of the README).
        the first, with one valid pattern for the row (interface, Rows of
        instances).
      - bench run ``test=row`` (reference arriving as a downstream instance
-       sees it, with valid gaps); the two-instance flat timing run
+       sees it, with valid gaps); the two-instance flat timing run; fault
+       ``reference_one_cycle_late``
    * - R6
      - An odd DELAY moved the strobe into lane 1 and the block start was
        undefined.
@@ -109,7 +110,7 @@ their plusargs (see the testbench section of the README).
      - A TRAIN = 1 write in STOP keeps RUNNING set through the pending update
        and restarts training. A CTRL write in the convergence cycle wins and
        the convergence is ignored.
-     - bench run ``test=control``
+     - bench run ``test=control``; fault ``restart_lost_in_stop``
    * - S2
      - Training could not be stopped when samples ceased in mid-block, and
        resumed samples were added to the old partial gradient.
@@ -117,7 +118,7 @@ their plusargs (see the testbench section of the README).
      - A software stop abandons the open block at once, without waiting for
        valid cycles, and each block loads its accumulators with its first
        products.
-     - bench run ``test=control``
+     - bench run ``test=control``; fault ``stop_waits_for_samples``
    * - S3
      - The first AHB access after a fabric reset alone was completed as OKAY
        while the interface was still in reset and lost, or refused because the
@@ -127,4 +128,4 @@ their plusargs (see the testbench section of the README).
        delay. A transfer captured right after the reset waits until the copy
        of the compute reset holds a real sample, then is forwarded or
        refused.
-     - bench run ``test=resets``
+     - bench run ``test=resets``; fault ``refused_before_reset_copy``

@@ -1,4 +1,4 @@
-include = "signoff/teq_ihp.limits.toml"
+include = ["signoff/teq_ihp.limits.toml", "signoff/faults.toml"]
 design = "designs/teq_ihp.json"
 
 [files]

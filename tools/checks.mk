@@ -174,40 +174,56 @@ $(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(V
 		|| { tail -5 $(@D)/writer_$*.log; rm -f $@; exit 1; }
 	@test -s $@
 
-# the macro's own port timing at each corner, read from the DEF as sign-off
-# reads it, in one session for each condition of the ports
-$(HANDOFF_DIR)/macro_%.tsv: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(VIEW_SDC) handoff/macro_timing.tcl \
+# Each corner's grid of port conditions spans the tables of its own view.
+VIEW_GRIDS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/grid_$(corner).tsv)
+
+$(HANDOFF_DIR)/grid_%.tsv: $(HANDOFF_DIR)/teq_$(KIT)_%.lib handoff/compare_views.py
+	python3 handoff/compare_views.py grid $< $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The macro's own port timing, read from the DEF as sign-off reads it. Every
+# corner and condition is a session of its own on one thread, four at a
+# time, and the ideal ones go first because they also measure port skew.
+VIEW_SESSIONS := 4
+VIEW_OPEN_TOOL := openroad -no_splash -threads 1 -exit
+MACRO_DIR := $(HANDOFF_DIR)/macro
+macro_session = log=$(MACRO_DIR)/$$1/$$2.log; \
+	KIT=$(KIT) THREADS=1 CORNER=$$1 POINT=$$2 GRID=$(HANDOFF_DIR)/grid_$$1.tsv TABLE=$(MACRO_DIR)/$$1/$$2.tsv \
+	DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$$1.spef VIEW_SDC=$(VIEW_SDC) $(VIEW_OPEN_TOOL) handoff/macro_timing.tcl \
+	> $$log 2>&1 || { tail -5 $$log; exit 1; }
+
+$(VIEW_TABLES) &: $(HANDOFF_INPUTS) $(VIEW_SPEFS) $(VIEW_GRIDS) $(VIEW_SDC) handoff/macro_timing.tcl \
 		handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
-	rm -f $@ $@.part
-	for condition in ideal driven; do \
-		$(CHECKS_OPEN_ENV) CORNER=$* CONDITION=$$condition TABLE=$@.part DEF=$(HANDOFF_DEF) \
-			SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) $(CHECKS_OPEN_TOOL) handoff/macro_timing.tcl \
-			> $(@D)/macro_$*_$$condition.log 2>&1 || { tail -5 $(@D)/macro_$*_$$condition.log; exit 1; }; \
-	done
-	mv $@.part $@
+	rm -rf $(MACRO_DIR) $(VIEW_TABLES)
+	mkdir -p $(addprefix $(MACRO_DIR)/,$(VIEW_CORNERS))
+	{ printf '%s ideal\n' $(VIEW_CORNERS); \
+		for corner in $(VIEW_CORNERS); do cut -f1 $(HANDOFF_DIR)/grid_$$corner.tsv | uniq | sed "s/^/$$corner /"; done; } \
+		| xargs -P $(VIEW_SESSIONS) -L 1 sh -c '$(macro_session)' session
+	for corner in $(VIEW_CORNERS); do cat $(MACRO_DIR)/$$corner/*.tsv > $(HANDOFF_DIR)/macro_$$corner.tsv; done
 
-# view of one corner against the macro: $(1) view, $(2) macro table, $(3) corner, $(4) folder
-view_check = { $(CHECKS_OPEN_ENV) VIEW=$(1) TABLE=$(4)/view_$(3).tsv WRAPPER=$(HANDOFF_DIR)/teq_view.v \
-	MACRO_LEF=$(HANDOFF_DIR)/teq.lef $(CHECKS_OPEN_TOOL) handoff/check_view.tcl > $(4)/check_$(3).log 2>&1 \
-	|| { tail -5 $(4)/check_$(3).log; false; }; } \
-	&& python3 handoff/compare_views.py --corner $(3) --skip rst_n --hold-uncertainty $(VIEW_HOLD_UNCERTAINTY) \
-		$(2) $(4)/view_$(3).tsv
+# View of one corner against the macro at every condition of its grid, in one
+# session: $(1) view, $(2) corner of the macro, $(3) folder
+view_check = rm -f $(3)/view_$(2).tsv; \
+	{ KIT=$(KIT) THREADS=1 VIEW=$(1) GRID=$(HANDOFF_DIR)/grid_$(2).tsv TABLE=$(3)/view_$(2).tsv \
+	WRAPPER=$(HANDOFF_DIR)/teq_view.v MACRO_LEF=$(HANDOFF_DIR)/teq.lef $(VIEW_OPEN_TOOL) handoff/check_view.tcl \
+	> $(3)/check_$(2).log 2>&1 || { tail -5 $(3)/check_$(2).log; false; }; } \
+	&& python3 handoff/compare_views.py check --corner $(2) --skip rst_n --hold-uncertainty $(VIEW_HOLD_UNCERTAINTY) \
+		--grid $(HANDOFF_DIR)/grid_$(2).tsv $(HANDOFF_DIR)/macro_$(2).tsv $(3)/view_$(2).tsv
 
-VIEW_CHECK_INPUTS := $(VIEW_LIBS) $(VIEW_TABLES) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef \
+VIEW_CHECK_INPUTS := $(VIEW_LIBS) $(VIEW_TABLES) $(VIEW_GRIDS) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef \
 	handoff/check_view.tcl handoff/port_timing.tcl handoff/compare_views.py
 
 # rst_n is an asynchronous input bounded by a maximum delay that ignores
 # clock latency, which a Liberty arc cannot state, so its arcs are left out.
 views: $(VIEW_CHECK_INPUTS)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
-		$(call view_check,$(HANDOFF_DIR)/teq_$(KIT)_$$corner.lib,$(HANDOFF_DIR)/macro_$$corner.tsv,$$corner,$(HANDOFF_DIR)) \
-			|| failed=1; \
+		$(call view_check,$(HANDOFF_DIR)/teq_$(KIT)_$$corner.lib,$$corner,$(HANDOFF_DIR)) || failed=1; \
 	done; exit $$failed
 
 # A bad view must be judged and rejected: $(1) label, $(2) view, $(3) corner
 # of the macro, $(4) folder
 define view_case
-	{ $(call view_check,$(2),$(HANDOFF_DIR)/macro_$(3).tsv,$(3),$(4)); } > $(4)/result.txt 2>&1; \
+	{ $(call view_check,$(2),$(3),$(4)); } > $(4)/result.txt 2>&1; \
 	bash tests/reject.sh "$(1)" $$? $(4)/result.txt '^views: .*: FAIL$$' 'FAIL:'
 endef
 

@@ -14,10 +14,32 @@ The checked views of both kits are committed in ``views/``: the LEF abstract,
 which declares the L outline, and Liberty at every corner (ASAP7 SS, TT, FF;
 IHP slow, typical, fast). Sign-off holds them to a fresh build of the routed
 layout, and ``make update-views KIT=...`` renews them. Each Liberty view was
-written in a session of its own with one corner loaded, and its port arcs and
-clock insertion delay agree with the macro's own timing within 5%
-(``make views``), both with ideal input edges at the SDC's port load and with
-a 30 ps (IHP 0.25 ns) input slew at four times that load.
+written in a session of its own with one corner loaded. Its port arcs and
+clock insertion delay agree with the macro's own timing within 5% over the
+whole range of its tables (``make views``).
+
+.. list-table:: Index range of the Liberty tables
+   :header-rows: 1
+
+   * - Index
+     - ASAP7
+     - IHP SG13G2
+   * - slew at an input or clock pin
+     - 0 to the pin's maximum transition (310 to 320 ps)
+     - 0 to the pin's maximum transition (2.49 to 2.51 ns)
+   * - load at an output pin, its own capacitance included
+     - the pin's capacitance (0.14 to 6.1 fF) to its maximum capacitance of
+       92.16 fF
+     - the pin's capacitance (0.002 to 0.074 pF) to its maximum capacitance
+       of 0.3 pF
+
+The check times the macro and each view with ideal edges at the SDC's port
+load, and at a grid of 16 conditions read from the view's own tables. Every
+clock's slew is set at 0, 10, 50 or 100% of its index range, and the slew of
+every data input and the load of every output at one of the same four shares.
+Input arcs are thereby held at every pair of clock and data slew on the grid,
+and output arcs at every pair of clock slew and load. A chip that keeps each
+pin within its maximum transition and capacitance stays inside the tables.
 
 The netlist (``final.v``) and GDS come from ``make finish``, the parasitics
 of each corner (``teq_CORNER.spef``) from ``make handoff``, and the

@@ -17,5 +17,9 @@ set_load $port_load [all_outputs]
 
 measure_ports $::env(TABLE)
 
-drive_ports
-measure_ports $::env(TABLE) _driven
+# The view has no parasitics to lose on a later set_load, so one session
+# takes every grid point.
+foreach point [grid_points $::env(GRID)] {
+    apply_grid_point $::env(GRID) $point
+    measure_ports $::env(TABLE) @$point
+}

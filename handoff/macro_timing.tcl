@@ -6,17 +6,13 @@ set corner $::env(CORNER)
 read_macro $corner
 
 # The timer keeps a net's reduced parasitics through a later set_load, so
-# each condition of the ports is timed in a session of its own.
-switch $::env(CONDITION) {
-    ideal {
-        measure_ports $::env(TABLE)
-        measure_port_skew $::env(TABLE)
-    }
-    driven {
-        drive_ports
-        measure_ports $::env(TABLE) _driven
-    }
-    default {
-        error "macro_timing: no condition $::env(CONDITION)"
-    }
+# each condition of the ports is timed in a session of its own and is set
+# before the first timing update.
+set point $::env(POINT)
+if {$point eq "ideal"} {
+    measure_ports $::env(TABLE)
+    measure_port_skew $::env(TABLE)
+} else {
+    apply_grid_point $::env(GRID) $point
+    measure_ports $::env(TABLE) @$point
 }

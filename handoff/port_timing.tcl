@@ -5,17 +5,55 @@
 # latency, which no Liberty arc states, so no path is timed from it.
 set asynchronous_inputs {rst_n}
 
-# A second condition away from the table's first points: an input slew
-# between two of its indices on every input, clocks too, and four times the
-# constrained load on every output. Arcs measured there carry the suffix
-# _driven.
-set driven_slew [dict get {asap7 30 ihp 0.25} $kit]
-set driven_load_scale 4
+# Conditions of the grid, in the order written
+proc grid_points {file} {
+    set points {}
+    set grid [open $file]
+    while {[gets $grid line] >= 0} {
+        set point [lindex [split $line \t] 0]
+        if {$point ni $points} {
+            lappend points $point
+        }
+    }
+    close $grid
+    if {[llength $points] == 0} {
+        error "port_timing: no grid point in $file"
+    }
+    return $points
+}
 
-proc drive_ports {} {
-    global driven_slew driven_load_scale port_load
-    set_input_transition $driven_slew [all_inputs]
-    set_load [expr {$driven_load_scale * $port_load}] [all_outputs]
+# Slews and loads of one grid point. Ports that the grid leaves out get an
+# ideal edge and no load.
+proc apply_grid_point {file point} {
+    set ports [dict create]
+    foreach port [get_ports *] {
+        dict set ports [get_full_name $port] $port
+    }
+    set_input_transition 0 [all_inputs]
+    set_load 0 [all_outputs]
+    set count 0
+    set grid [open $file]
+    while {[gets $grid line] >= 0} {
+        lassign [split $line \t] row_point name quantity value
+        if {$row_point ne $point} continue
+        if {![dict exists $ports $name]} {
+            close $grid
+            error "port_timing: the grid names $name, which the design lacks"
+        }
+        switch $quantity {
+            slew { set_input_transition $value [dict get $ports $name] }
+            load { set_load $value [dict get $ports $name] }
+            default {
+                close $grid
+                error "port_timing: the grid sets $quantity on $name"
+            }
+        }
+        incr count
+    }
+    close $grid
+    if {$count == 0} {
+        error "port_timing: no grid point $point in $file"
+    }
 }
 
 proc port_clock {name} {
@@ -52,7 +90,7 @@ proc measure_ports {file {suffix ""}} {
         }
     }
 
-    set table [open $file [expr {$suffix eq "" ? "w" : "a"}]]
+    set table [open $file a]
     foreach port $inputs {
         set name [get_full_name $port]
         set clock [port_clock $name]

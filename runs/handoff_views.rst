@@ -74,3 +74,95 @@ The worst differences at the driven condition are 0.43 ps on ASAP7 (hold of
 ``ahb_wdata[22]``, TT) and 1 ps on IHP (hold of ``ahb_ready``, slow), on the
 layout of the sign-off at commit 5dc126e. Two conditions are still only two
 points of each table.
+
+Grid over the tables
+--------------------
+
+A chip can drive and load the macro anywhere in the views' tables, so the
+driven condition is replaced by a grid that spans each view's own index
+range. The grid is read from the written view of each corner. Every clock's
+slew is set at 0, 10, 50 or 100% of its range, and the data inputs' slews
+and the outputs' loads at one of the same four shares, which gives 16
+conditions besides the ideal one. A condition is named by its two levels, so
+``c3p1`` has the clocks at their last index and the data ports at 10%. The
+last slew index of each input is its maximum transition (310 to 320 ps on
+ASAP7, 2.49 to 2.51 ns on IHP), and the last load index of each output is
+its maximum capacitance (92.16 fF, 0.3 pF).
+
+The first grid run timed the routed layout of the clean sign-offs of dd9020f
+and bd7221c, before the eco stage. Each kit took 51 macro sessions of one
+thread, four at a time, and the views were timed in one session a corner. A fresh session for
+``c3p3`` and for ``c1p2`` alone gave the same 406 rows as the shared
+session, since the view has no parasitics to lose on a later ``set_load``.
+From the written views to the last case, the check took 7.7 minutes on
+ASAP7 and 5.0 on IHP, while other work shared the machine.
+
+Every arc held at every condition, so no table was narrowed and the views
+are written as before. The worst arcs are hold arcs near zero, which are
+held to a tenth of the hold uncertainty. On IHP the worst are the hold arcs
+of ``ahb_ready`` and ``ahb_sel`` at the last slews, the ports whose nets
+reach two inputs of one gate.
+
+::
+
+    views: fast_1p32V_m40C: c3p3    384 arcs, worst  84.0% of its allowance (hold ahb_ready)
+    views: fast_1p32V_m40C: hold        ahb_ready        c3p3  macro    -0.1014 view   -0.09712 off +0.004258, 84.0% of the 0.00507 allowed
+    views: TT: hold        ahb_wdata[23]    c3p1  macro     -2.174 view     -1.684 off   +0.4899, 49.0% of the 1 allowed
+
+.. list-table:: Worst arc against its allowance
+   :header-rows: 1
+
+   * - Kit and corner
+     - Ideal condition only
+     - Grid
+     - Worst arc on the grid
+   * - ASAP7 SS
+     - 3.3%
+     - 35.2%
+     - hold ``ahb_wdata[14]`` at ``c3p1``, off by 0.35 of 1 ps
+   * - ASAP7 TT
+     - 4.7%
+     - 49.0%
+     - hold ``ahb_wdata[23]`` at ``c3p1``, off by 0.49 of 1 ps
+   * - ASAP7 FF
+     - 5.4%
+     - 46.0%
+     - output_min ``fft_data[25]`` at ``c0p3``, off by 7.2 of 15.6 ps
+   * - IHP slow
+     - 2.6%
+     - 36.3%
+     - hold ``ahb_ready`` at ``c3p3``, off by 8.3 of 22.8 ps
+   * - IHP typical
+     - 2.3%
+     - 58.4%
+     - hold ``ahb_ready`` at ``c3p3``, off by 6.8 of 11.7 ps
+   * - IHP fast
+     - 2.7%
+     - 84.0%
+     - hold ``ahb_ready`` at ``c3p3``, off by 4.3 of 5.1 ps
+
+A new bad view lengthens the late clock-to-output tables of
+``ahb_readyout`` by 20% at their last entry only. It is right at the ideal
+condition and at 15 of the 16 grid points, and the check rejects it at
+``c3p3``. The two earlier cases still fail, at the slow corner of each kit.
+
+.. list-table:: Bad views, 6,528 arcs at 17 conditions each
+   :header-rows: 1
+
+   * - Case
+     - ASAP7
+     - IHP SG13G2
+   * - typical view held to the slow macro
+     - rejected, 6,154 arcs off
+     - rejected, 6,505 arcs off
+   * - three hold arcs 10% short
+     - rejected, 3 arcs off at all 17 conditions
+     - rejected, 3 arcs off at all 17 conditions
+   * - one table entry 20% long
+     - rejected, 667.9 ps for 556.1 ps at ``c3p3`` only
+     - rejected, 3.477 ns for 2.897 ns at ``c3p3`` only
+
+The setup and hold tables are held at the 16 pairs of clock and data slew
+that the grid sets, and between them only through the interpolation that
+the 10% level tests. The minimum pulse width and minimum period of the
+clock pins, and every arc of ``rst_n``, are still not compared.

@@ -74,15 +74,92 @@ clock-targets: $(VIEW_TABLES)
 		bash tests/reject.sh $$case $$? $(CHECKS_DIR)/clock_targets_case.log 'clock_targets: FAIL,' || exit 1; \
 	done
 
-# hand-off package for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of one kit
+# hand-off package for chip integration: GDS, LEF, Liberty, netlists, SPEF and standalone SDC of one kit
 DELIVER_DIR := $(KIT_BUILD)/deliver
-.PHONY: deliver
-deliver: finish handoff-views handoff
+DELIVER_LAYOUT = $(dir $(HANDOFF_NETLIST))
+DELIVER_TARGET = make deliver KIT=$(KIT)
+
+# Standalone constraints for each mode and corner, with the port budgets as
+# numbers from the clock port. The budgets count from the clock tree's mean
+# arrival, which differs between corners, so each corner has its own file.
+STANDALONE_DIR := $(HANDOFF_DIR)/standalone
+STANDALONE_MODES := func shift
+STANDALONE_SDCS := $(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(STANDALONE_DIR)/teq_$(KIT)_$(mode)_$(corner).sdc))
+STANDALONE_TARGET = make standalone-sdc KIT=$(KIT)
+
+.PHONY: deliver deliver-package standalone-sdc standalone-sdc-check standalone-sdc-cases
+
+define standalone_sdc_rule
+$(STANDALONE_DIR)/teq_$(KIT)_$(1)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef constraints/teq_$(1).sdc \
+		constraints/$(KIT).tcl handoff/standalone_sdc.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	$(CHECKS_OPEN_ENV) MODE=$(1) CORNER=$$* NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/teq_$$*.spef OUT=$$@ \
+		COMMAND="$(STANDALONE_TARGET)" $(CHECKS_OPEN_TOOL) handoff/standalone_sdc.tcl > $$(@D)/writer_$(1)_$$*.log 2>&1 \
+		|| { tail -5 $$(@D)/writer_$(1)_$$*.log; rm -f $$@; exit 1; }
+	@grep '^standalone_sdc' $$(@D)/writer_$(1)_$$*.log
+endef
+
+$(foreach mode,$(STANDALONE_MODES),$(eval $(call standalone_sdc_rule,$(mode))))
+
+standalone-sdc: $(STANDALONE_SDCS)
+
+# one fresh session for each mode, corner and constraints file: $(1) mode,
+# $(2) corner, $(3) committed or standalone, $(4) constraints, $(5) log
+standalone_session = $(CHECKS_OPEN_ENV) MODE=$(1) CORNER=$(2) SDC_KIND=$(3) SDC=$(4) NETLIST=$(HANDOFF_NETLIST) \
+	SPEF=$(HANDOFF_DIR)/teq_$(2).spef $(CHECKS_OPEN_TOOL) handoff/standalone_sdc_check.tcl > $(5) 2>&1
+
+# A session that stops leaves no result in its log, which the comparison
+# fails, so the loop goes on past it.
+standalone-sdc-check: $(STANDALONE_SDCS) handoff/standalone_sdc_check.tcl handoff/standalone_sdc_compare.tcl
+	@logs=; for mode in $(STANDALONE_MODES); do for corner in $(VIEW_CORNERS); do \
+		base=$(STANDALONE_DIR)/check_$${mode}_$$corner; \
+		echo "standalone_sdc: $$mode $$corner"; \
+		sdc=$(STANDALONE_DIR)/teq_$(KIT)_$${mode}_$$corner.sdc; \
+		$(call standalone_session,$$mode,$$corner,committed,constraints/teq_$$mode.sdc,$$base.committed.log); \
+		$(call standalone_session,$$mode,$$corner,standalone,$$sdc,$$base.standalone.log); \
+		logs="$$logs $$base.committed.log $$base.standalone.log"; \
+	done; done; \
+	tclsh handoff/standalone_sdc_compare.tcl $$logs > $(STANDALONE_DIR)/check.txt; status=$$?; \
+	cat $(STANDALONE_DIR)/check.txt; exit $$status
+
+# Each case edits a copy of the standalone file of the first mode and corner,
+# which is timed again and held to the committed session of the check.
+STANDALONE_CASE_MODE := $(word 1,$(STANDALONE_MODES))
+STANDALONE_CASE_CORNER := $(word 1,$(VIEW_CORNERS))
+STANDALONE_CASE_SDC := $(STANDALONE_DIR)/teq_$(KIT)_$(STANDALONE_CASE_MODE)_$(STANDALONE_CASE_CORNER).sdc
+STANDALONE_CASE_REFERENCE := $(STANDALONE_DIR)/check_$(STANDALONE_CASE_MODE)_$(STANDALONE_CASE_CORNER).committed.log
+
+standalone-sdc-cases: $(STANDALONE_CASE_SDC) $(wildcard tests/cases/standalone_sdc_*.tcl)
+	@test -s $(STANDALONE_CASE_REFERENCE) || { echo "standalone_sdc: run make standalone-sdc-check first"; exit 1; }
+	@for case in tests/cases/standalone_sdc_*.tcl; do \
+		dir=$(STANDALONE_DIR)/cases/$$(basename $$case .tcl); mkdir -p $$dir; \
+		tclsh $$case $(STANDALONE_CASE_SDC) $$dir/teq.sdc || exit 1; \
+		if cmp -s $(STANDALONE_CASE_SDC) $$dir/teq.sdc; then echo "$$case: changes nothing"; exit 1; fi; \
+		$(call standalone_session,$(STANDALONE_CASE_MODE),$(STANDALONE_CASE_CORNER),standalone,$$dir/teq.sdc,$$dir/check.log); \
+		tclsh handoff/standalone_sdc_compare.tcl $(STANDALONE_CASE_REFERENCE) $$dir/check.log > $$dir/result.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir/result.txt '^standalone_sdc: .*FAIL' || exit 1; \
+	done
+
+# The layout is built first, and the package is gathered from it by a make
+# of its own, which also serves a layout that is already routed.
+deliver: finish
+	$(MAKE) deliver-package
+
+deliver-package: handoff-views handoff standalone-sdc-check standalone-sdc-cases
 	@rm -rf $(DELIVER_DIR)
-	@mkdir -p $(DELIVER_DIR)/sdc
-	cp $(KIT_BUILD)/layout/final.gds $(DELIVER_DIR)/teq_$(KIT).gds
-	cp $(KIT_BUILD)/layout/final.v $(DELIVER_DIR)/teq_$(KIT).v
-	cp $(CHECKS_DIR)/views/teq_$(KIT).lef $(CHECKS_DIR)/views/teq_$(KIT)_*.lib $(DELIVER_DIR)/
-	cp $(VIEW_SPEFS) $(DELIVER_DIR)/
-	cp constraints/teq_func.sdc constraints/teq_shift.sdc constraints/$(KIT).tcl $(DELIVER_DIR)/sdc/
-	@ls $(DELIVER_DIR) $(DELIVER_DIR)/sdc
+	@mkdir -p $(DELIVER_DIR)
+	cp $(DELIVER_LAYOUT)final.gds $(DELIVER_DIR)/teq_$(KIT).gds
+	cp $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_VIEWS_DIR)/%,$(VIEW_LIBS)) $(DELIVER_DIR)/
+	cp $(HANDOFF_NETLIST) $(DELIVER_DIR)/teq_$(KIT).v
+	cp $(DELIVER_LAYOUT)final_pg.v $(DELIVER_DIR)/teq_$(KIT)_pg.v
+	cp $(VIEW_SPEFS) $(STANDALONE_SDCS) $(DELIVER_DIR)/
+	@commit=$$(git describe --always --dirty 2>/dev/null || echo unknown); cd $(DELIVER_DIR) && { \
+		echo "# $(DELIVER_TARGET) at commit $$commit"; \
+		printf 'file\tbytes\tsha256\n'; \
+		for file in *; do \
+			test $$file = manifest.tsv && continue; \
+			printf '%s\t%s\t%s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1); \
+		done; \
+	} > manifest.tsv
+	@cat $(DELIVER_DIR)/manifest.tsv

@@ -5,7 +5,9 @@ Arriswise-TEQ is delivered as one flat macro for each kit, ``teq`` on ASAP7 and
 on IHP SG13G2. The chip places one instance for each port, side by side in
 rows, with the reference bus passing from each instance's east edge to the
 next one's west edge. The ports and the register map are given in the
-Arriswise-TEQ interface document.
+Arriswise-TEQ interface document. Figures in these notes are those of the
+clean sign-off at commit dd9020f, as in the README, unless a section names
+another run.
 
 Views
 -----
@@ -41,13 +43,6 @@ Input arcs are thereby held at every pair of clock and data slew on the grid,
 and output arcs at every pair of clock slew and load. A chip that keeps each
 pin within its maximum transition and capacitance stays inside the tables.
 
-The netlist (``final.v``) and GDS come from ``make finish``, the parasitics
-of each corner (``teq_CORNER.spef``) from ``make handoff``, and the
-constraints are those in ``constraints/``. ``make deliver KIT=...`` gathers
-all of them for one kit in ``build/KIT/deliver``. The SDC takes its port
-budgets from the mean clock arrival through ``at_mean_arrival``, which the
-sign-off installation provides in ``/opt/signoff/sdc.tcl``.
-
 The LEF states the L as a polygon on the ``OVERLAP`` layer and keeps its
 obstructions out of the notch. Neither kit's technology LEF defines that
 layer, so OpenROAD drops the polygon with a warning (ODB-0176) and sees the
@@ -55,6 +50,89 @@ macro's bounding box. A chip flow either defines the layer in its own
 technology LEF (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``), for a tool
 that honours it, or places the converter interface in the notch as fixed
 cells.
+
+Package
+-------
+
+``make deliver KIT=asap7`` (or ``ihp``) routes the layout of the checkout if
+it is not built yet and gathers the package of that kit in
+``build/KIT/deliver``. The package of a release is the one written at the
+release commit, which the first line of its manifest names. CORNER stands for
+SS, TT and FF on ASAP7 and for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C`` on IHP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``teq_KIT.gds``
+     - layout of the macro with the standard cells merged in
+     - ``make finish``
+   * - ``teq_KIT.lef``
+     - abstract with pins, obstructions and the L outline (see Views)
+     - ``make handoff``, stamped by ``make handoff-views``
+   * - ``teq_KIT_CORNER.lib``
+     - timing model of each corner, held to the macro by ``make views``
+     - ``make handoff``, stamped by ``make handoff-views``
+   * - ``teq_KIT.v``
+     - netlist without supply pins, fill and tap cells included
+     - ``make finish``
+   * - ``teq_KIT_pg.v``
+     - netlist with the supply pins ``VDD`` and ``VSS``, without fill and
+       decap cells
+     - ``make finish``
+   * - ``teq_CORNER.spef``
+     - parasitics of each corner, extracted by OpenROAD
+     - ``make handoff``
+   * - ``teq_KIT_MODE_CORNER.sdc``
+     - standalone constraints of each mode (``func``, ``shift``) at each corner
+     - ``make standalone-sdc``, checked by ``make standalone-sdc-check``
+   * - ``manifest.tsv``
+     - size and SHA-256 of every other file, and the commit
+     - ``make deliver``
+
+The constraints in ``constraints/`` count every port budget from the clock
+tree's mean arrival at the registers, which they ask the timer for through a
+procedure of the sign-off installation. The standalone files state the same
+budgets as plain numbers from the clock's edge at its port, so that any timer
+that reads SDC can use them. The mean arrival differs between corners
+(``clk`` arrives at 216 ps at SS and at 135 ps at FF on ASAP7), so each corner
+has a file of its own, and a file holds only at its corner. Each file gives
+the clocks, uncertainty, derates, case analysis, driving cell, load, every
+input and output delay, and the clock-domain exceptions, each with its
+reason. Its units are set by ``set_units``. The exceptions name cells and pins
+of the delivered netlist by their flat names (``u_ahb.link_req*``), which the
+chip's constraints prefix with the instance's name when the chip times the
+macro's netlist within its own.
+
+In a fresh OpenROAD session with only the netlist, one corner's Liberty and
+that corner's parasitics, every standalone file reads without a warning and
+gives the worst setup and hold slacks of the committed constraints within 2%
+of the clock period, at every corner in both modes. The run on the routed
+layout of the last sign-off found every difference below 0.001% of the period
+(runs record Standalone constraints for the hand-off). The timing is
+on-chip-variation analysis with recovery, removal and clock-gating checks
+enabled, as sign-off sets it.
+
+With every earliest port delay at 0 from the mean clock arrival, the same run
+gives these hold margins at the ports in functional mode. An input may
+change up to its margin before the instance's mean clock arrival, and an
+output keeps its value for its margin after it.
+
+.. list-table:: Hold margin at the ports, functional mode
+   :header-rows: 1
+
+   * - Kit
+     - From an input, slow / typical / fast
+     - To an output, slow / typical / fast
+   * - ASAP7
+     - 42 / 23 / 11 ps
+     - 112 / 71 / 46 ps
+   * - IHP SG13G2
+     - 0.145 / 0.082 / 0.033 ns
+     - 0.472 / 0.271 / 0.159 ns
 
 Placement in a row
 ------------------
@@ -70,8 +148,16 @@ converter samples and ``rx_valid`` of the k-th instance of a row (counted from
 0) exactly k cycles after those of the first instance, with one valid pattern
 for the row, and advances the reference at the first instance only in that
 pattern's valid cycles. A row of 16 ports therefore needs up to 15 cycles of
-25-bit delay on the converter paths. The flat timing run of two abutted
-instances (``make flat-two``) times the seam at the slow and fast corners.
+25-bit delay on the converter paths. Every delayed copy must meet the budget
+of its own instance, counted from that instance's mean clock arrival: at the
+latest 35% of the ``clk`` period after it, and at the earliest the input hold
+margin given under Package before it.
+
+The flat timing run of two abutted instances (``make flat-two``) times the
+seam at the slow and fast corners. In the clean sign-off at dd9020f the worst
+path across the seam had +491 ps of setup slack at SS and +113 ps of hold
+slack at FF on ASAP7, and +2.57 ns and +0.42 ns on IHP (runs record First
+whole sign-off of both kits, section Clean rebuild with the lock).
 
 Clocks
 ------
@@ -118,8 +204,10 @@ Power
 -----
 
 The supply pins are the top straps (M6 on ASAP7, TopMetal1 on IHP), which the
-chip's straps cross. The block's own static drop, from its supply pins at the
-workload's power, is part of the chip's 2% budget per rail.
+chip's straps cross. Sign-off measures the block's own static drop from its
+supply pins at the workload's power. The drops of the chip and the block add
+up, so the block takes its share of the 2% budget per rail, and the chip's
+grid must keep its own drop to each instance's supply pins within the rest.
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +218,15 @@ workload's power, is part of the chip's 2% budget per rail.
    * - power in the sustained workload (typical corner)
      - 11.7 mW
      - 57.2 mW
-   * - static drop from the supply pins
+   * - static drop from the supply pins, worse rail
      - 0.43%
      - 0.22%
+   * - share of the 2% budget per rail
+     - 22%
+     - 11%
+   * - left to the chip's grid, per rail
+     - 1.57%
+     - 1.78%
    * - supply strap pitch
      - 5.4 um
      - 72.96 um
@@ -141,13 +235,17 @@ Fill and density
 ----------------
 
 The macro carries standard-cell fill in its rows but no metal or front-end
-density fill, and no TopMetal2. The kit's density rules are therefore left to
-the chip's fill, which must cover the macro's free area. On IHP the unfilled
-macro is below the global minimum density of Activ, Metal1 to Metal5,
-TopMetal1 and TopMetal2, and below the 25% coverage of Metal2 to Metal5 in
-every 800 um window (``runs/density_probe.rst``). Fill inside the outline
-adds coupling capacitance that the delivered parasitics do not contain, so
-the chip's timing must allow for it.
+density fill, and no TopMetal2. The chip's fill must cover the macro's free
+area, so that the kit's density rules are met over the outline as everywhere
+else. On IHP the unfilled macro is below the global minimum density of Activ
+and Metal1 (35%, rules AFil.g and M1.j), of Metal2 to Metal5 and TopMetal1,
+and of TopMetal2 (25%, TM2.c), and below the 25% coverage of Metal2 to Metal5
+in every 800 um window (M2Fil.h on Metal2), as the runs record Density rules
+on the IHP macro gives. The chip's fill over the outline must bring every one
+of these layers up to its minimum. The ASAP7 deck was not run with its density
+rules, so on ASAP7 the macro's density is unchecked and the chip's own rules
+apply to its area. Fill inside the outline adds coupling capacitance that the
+delivered parasitics do not contain, so the chip's timing must allow for it.
 
 Test
 ----

@@ -119,3 +119,58 @@ standard-cell area without fill.
      - 0
      - 3,994 / 649,036
      - first_signoff
+   * - eco stage, hold target 20 ps / 0.1 ns
+     - both
+     - a3a6706
+     - extracted and timed as sign-off does, hold repaired, changed nets routed again
+     - +53.8 ps / +0.241 ns
+     - 0
+     - +15.4 ps / +0.112 ns
+     - as first sign-off
+     - 0 new router markers
+     - 4,147 / 649,724
+     - eco_hold
+   * - faults of the review findings
+     - both
+     - 95ba429
+     - sign-off's faults check, 7 of 7 caught on each level
+     -
+     -
+     -
+     -
+     -
+     -
+     - design review table
+   * - views over a grid of their tables
+     - both
+     - 88dc99c
+     - 16 slew and load conditions from each view's tables, every arc within 5%
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_views
+   * - standalone constraints
+     - both
+     - bba73e3
+     - each mode and corner against the committed constraints, on the layout before the eco stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - standalone_sdc
+   * - sign-off with the eco stage
+     - both
+     - bba73e3
+     - SIGNOFF PASS on both with the outline goal and faults, figures recorded in signoff.csv
+     - +53.8 ps / +0.235 ns
+     - 0
+     - +15.4 ps / +0.111 ns
+     - as first sign-off
+     - 0
+     - 4,113 / 649,735
+     - closure_asap7, closure_ihp

@@ -2,32 +2,32 @@ name,figure,value
 teq_asap7,bench_latency_cycles,6
 teq_asap7,bench_output_msps,2000
 teq_asap7,bench_update_cycles,10
-teq_asap7,cell_area_um2,3993.83
+teq_asap7,cell_area_um2,4112.74
 teq_asap7,core_area_um2,7263.64
 teq_asap7,die_area_um2,7452.83
 teq_asap7,excepted_endpoints,304
 teq_asap7,exceptions,27
-teq_asap7,hold_slack_ns,0.011001
+teq_asap7,hold_slack_ns,0.015382
 teq_asap7,max_delays_ns,13
 teq_asap7,period_ns,1
-teq_asap7,power_mw,11.7485
-teq_asap7,setup_slack_ns,0.05422
+teq_asap7,power_mw,11.9904
+teq_asap7,setup_slack_ns,0.053835
 teq_asap7,synth_cells,26636
 teq_asap7,timed_endpoints,13949
-teq_asap7,wire_length_um,143353
+teq_asap7,wire_length_um,145178
 teq_ihp,bench_latency_cycles,6
 teq_ihp,bench_output_msps,332
 teq_ihp,bench_update_cycles,10
-teq_ihp,cell_area_um2,649036
+teq_ihp,cell_area_um2,649735
 teq_ihp,core_area_um2,1.18183e+06
 teq_ihp,die_area_um2,1.21597e+06
 teq_ihp,excepted_endpoints,304
 teq_ihp,exceptions,27
-teq_ihp,hold_slack_ns,0.032785
+teq_ihp,hold_slack_ns,0.111332
 teq_ihp,max_delays_ns,56.024
 teq_ihp,period_ns,6.024
-teq_ihp,power_mw,57.2322
-teq_ihp,setup_slack_ns,0.232407
+teq_ihp,power_mw,57.2842
+teq_ihp,setup_slack_ns,0.235244
 teq_ihp,synth_cells,45944
 teq_ihp,timed_endpoints,13949
-teq_ihp,wire_length_um,2.3315e+06
+teq_ihp,wire_length_um,2.33301e+06

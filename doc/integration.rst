@@ -6,8 +6,8 @@ on IHP SG13G2. The chip places one instance for each port, side by side in
 rows, with the reference bus passing from each instance's east edge to the
 next one's west edge. The ports and the register map are given in the
 Arriswise-TEQ interface document. Figures in these notes are those of the
-clean sign-off at commit dd9020f, as in the README, unless a section names
-another run.
+sign-off of commit bba73e3, with the eco stage (README, Results), unless a
+section names another run.
 
 Views
 -----
@@ -57,7 +57,8 @@ Package
 ``make deliver KIT=asap7`` (or ``ihp``) routes the layout of the checkout if
 it is not built yet and gathers the package of that kit in
 ``build/KIT/deliver``. The package of a release is the one written at the
-release commit, which the first line of its manifest names. CORNER stands for
+release commit, which the first line of its manifest names. Release 1.0 is
+commit 2566b9b (runs record Release 1.0). CORNER stands for
 SS, TT and FF on ASAP7 and for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` on IHP.
 
@@ -111,7 +112,7 @@ In a fresh OpenROAD session with only the netlist, one corner's Liberty and
 that corner's parasitics, every standalone file reads without a warning and
 gives the worst setup and hold slacks of the committed constraints within 2%
 of the clock period, at every corner in both modes. The run on the routed
-layout of the last sign-off found every difference below 0.001% of the period
+layout after the eco stage found every difference below 0.001% of the period
 (runs record Standalone constraints for the hand-off). The timing is
 on-chip-variation analysis with recovery, removal and clock-gating checks
 enabled, as sign-off sets it.
@@ -128,10 +129,10 @@ output keeps its value for its margin after it.
      - From an input, slow / typical / fast
      - To an output, slow / typical / fast
    * - ASAP7
-     - 42 / 23 / 11 ps
-     - 112 / 71 / 46 ps
+     - 69 / 40 / 22 ps
+     - 117 / 75 / 51 ps
    * - IHP SG13G2
-     - 0.145 / 0.082 / 0.033 ns
+     - 0.339 / 0.202 / 0.112 ns
      - 0.472 / 0.271 / 0.159 ns
 
 Placement in a row
@@ -154,10 +155,11 @@ latest 35% of the ``clk`` period after it, and at the earliest the input hold
 margin given under Package before it.
 
 The flat timing run of two abutted instances (``make flat-two``) times the
-seam at the slow and fast corners. In the clean sign-off at dd9020f the worst
-path across the seam had +491 ps of setup slack at SS and +113 ps of hold
-slack at FF on ASAP7, and +2.57 ns and +0.42 ns on IHP (runs record First
-whole sign-off of both kits, section Clean rebuild with the lock).
+seam at the slow and fast corners. After the sign-off of bba73e3 the worst
+path across the seam had +460 ps of setup slack at SS and +113 ps of hold
+slack at FF on ASAP7, and +2.57 ns and +0.51 ns on IHP. Inside the row, the
+worst hold slack at the fast corner is +15.4 ps on ASAP7, as in one instance,
+and +0.118 ns on IHP.
 
 Clocks
 ------
@@ -216,8 +218,8 @@ grid must keep its own drop to each instance's supply pins within the rest.
      - ASAP7
      - IHP SG13G2
    * - power in the sustained workload (typical corner)
-     - 11.7 mW
-     - 57.2 mW
+     - 12.0 mW
+     - 57.3 mW
    * - static drop from the supply pins, worse rail
      - 0.43%
      - 0.22%

@@ -174,3 +174,14 @@ standard-cell area without fill.
      - 0
      - 4,113 / 649,735
      - closure_asap7, closure_ihp
+   * - release 1.0, clean checkout with --release
+     - both
+     - 2566b9b
+     - GDS, SIGNOFF PASS with the release bars on both, every own check, hand-off packages
+     - +53.8 ps / +0.235 ns
+     - 0
+     - +15.4 ps / +0.111 ns
+     - as first sign-off
+     - 0
+     - 4,113 / 649,735
+     - release_1_0

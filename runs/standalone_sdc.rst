@@ -159,12 +159,44 @@ not have, and a file cut off in the middle of a line.
     standalone_sdc: func SS: FAIL: reading the standalone file: [WARNING STA-0366] port 'rx_ready' not found.
     tests/cases/standalone_sdc_truncated.tcl: rejected as it must be
 
+After the eco stage
+-------------------
+
+``make deliver-package`` was run again for each kit on the layout of the
+sign-off of bba73e3, with the eco stage and the views of that layout, and
+gathered both packages. Every file read without a warning and every slack
+agreed within 0.0002% of the period, and the three bad inputs were rejected
+on both kits.
+
+.. list-table:: Worst slack after the eco stage, committed and standalone alike
+   :header-rows: 1
+
+   * - Kit, mode
+     - Setup, slow / typical / fast
+     - Hold, slow / typical / fast
+     - Largest difference, share of the period
+   * - ASAP7, func
+     - +53.83 / +266.39 / +326.58 ps
+     - +51.41 / +30.00 / +15.38 ps
+     - 0.0000%
+   * - ASAP7, shift
+     - +3,949.35 / +4,190.53 / +4,319.90 ps
+     - +51.41 / +30.00 / +15.38 ps
+     - 0.0000%
+   * - IHP SG13G2, func
+     - +0.2406 / +1.6546 / +2.1318 ns
+     - +0.3387 / +0.2021 / +0.1118 ns
+     - 0.0001%
+   * - IHP SG13G2, shift
+     - +13.699 / +15.784 / +16.939 ns
+     - +0.3387 / +0.2021 / +0.1118 ns
+     - 0.0002%
+
 Not checked
 -----------
 
 Only the worst setup and hold slacks and the port hold margins were compared,
-not every endpoint. The files were read by OpenROAD's timer alone. The
-package was gathered with the views of the last sign-off (``make
+not every endpoint. The files were read by OpenROAD's timer alone. The first
+run gathered the package with the views of the last sign-off (``make
 deliver-package -o handoff-views``), because the views check was being
-changed at the time, and ``make deliver`` with its layout stages was not run.
-The layout after the eco stage was not checked.
+changed at the time. The second run built and checked the views itself.

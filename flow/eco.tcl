@@ -47,21 +47,21 @@ proc extract_layout {tag} {
 # Worst slacks and limit violations of one layout in every mode and corner,
 # and the endpoints under the hold target at the fast corner
 proc time_layout {tag def} {
-    set sessions {}
+    set runs {}
     foreach mode {func shift} {
         foreach corner {slow fast} {
-            lappend sessions [start_session $::flow_dir/eco_timing.tcl timing_${tag}_${mode}_$corner \
+            lappend runs $mode $corner [start_session $::flow_dir/eco_timing.tcl timing_${tag}_${mode}_$corner \
                 [dict create CORNER $::eco_corner($corner) DEF $def SPEF $::results/eco_${tag}_$corner.spef \
                     MODE $mode HOLD_TARGET $::eco_hold_target]]
         }
     }
     set ::violations 0
     set ::under_target 0
-    foreach log [finish_sessions $sessions] {
+    foreach {mode corner session} $runs {
+        set log [lindex [finish_sessions [list $session]] 0]
         set result [regexp -inline -line {^eco_timing: .*violations (\d+) under_target (\d+)$} [exec cat $log]]
         if {$result eq ""} { fail "eco: no timing result in $log" }
         lassign $result line violations short
-        regexp {timing_[a-z]+_([a-z]+)_([a-z]+)\.log$} $log -> mode corner
         puts "eco $tag $mode $corner: [string range $line 12 end]"
         incr ::violations $violations
         if {$corner eq "fast"} {
@@ -107,9 +107,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $results/eco_route_$corner.spef
 }
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-read_constraints
+repair_limits
 repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_pin_swap
 
 # The repair leaves a few endpoints under the margin. Each gets a buffer of
@@ -143,7 +141,7 @@ adopt_new_cells
 
 # only new and resized cells move
 set locked {}
-set changed 0
+set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
@@ -152,7 +150,7 @@ foreach inst [$block getInsts] {
             lappend locked $inst
         }
     } else {
-        incr changed
+        dict set changed $name 1
     }
 }
 detailed_placement
@@ -160,16 +158,14 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: $changed new or resized cells"
+puts "eco: [dict size $changed] new or resized cells"
 
 # nets whose pins changed or moved are routed again
-set masters_after [cell_masters]
 set rerouted 0
 dict for {name pins} [net_pins] {
     set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
     foreach pin $pins {
-        set inst [lindex [split $pin /] 0]
-        if {![dict exists $masters_before $inst] || [dict get $masters_before $inst] ne [dict get $masters_after $inst]} {
+        if {[dict exists $changed [lindex [split $pin /] 0]]} {
             set moved 1
         }
     }

@@ -29,12 +29,15 @@ proc read_constraints {} {
 }
 
 # scan_en and scan_mode hold constants in the functional constraints but
-# switch in test, so their trees are repaired without the constants
-proc repair_limits {wires} {
+# switch in test, so their trees are repaired without the constants. With
+# no wires named, the parasitics that were read stay.
+proc repair_limits {{wires ""}} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
     read_constraints
-    estimate_parasitics -$wires
+    if {$wires ne ""} {
+        estimate_parasitics -$wires
+    }
 }
 
 proc load_stage {name} {

@@ -49,7 +49,7 @@ signoff-asap7 signoff-ihp: signoff-%:
 
 # closure record of a level from its last sign-off, renewed by hand like the views
 SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)
-CLOSURE_CASE_DIR = $(BUILD)/checks/$(KIT)/closure
+CLOSURE_CASE_DIR = $(CHECKS_DIR)/closure
 .PHONY: closure closure-cases
 closure:
 	python3 runs/closure_record.py $(SIGNOFF_DIR) runs/closure_$(KIT).rst

@@ -7,6 +7,10 @@ arithmetic and the training sequence are defined in the Arriswise-TEQ
 specification; cycle numbers here count ``clk`` cycles unless ``hclk`` is
 named.
 
+The document describes revision 1 (release 1.1). Revision 0 (release 1.0)
+has the same ports and map, except that ID[15:8] reads 0x00 and CTRL[1] is
+reserved, so every update steps the target taps.
+
 Ports
 -----
 
@@ -160,13 +164,13 @@ are read sign-extended to 32 bits, and a tap write takes bits [11:0].
    * - 0x00
      - ID
      - RO
-     - 0x7E01_00\ *TT*
-     - [31:16] 0x7E01 block code; [15:8] 0x00 revision; [7:0] TAPS
+     - 0x7E01_01\ *TT*
+     - [31:16] 0x7E01 block code; [15:8] revision, 0x01; [7:0] TAPS
    * - 0x04
      - CTRL
      - RW
      - 0
-     - [0] TRAIN
+     - [0] TRAIN; [1] HOLD_TARGET, target taps held at updates
    * - 0x08
      - STATUS
      - RO
@@ -271,6 +275,14 @@ Where requests meet
      - the block is abandoned at once; an update already due still lands, then RUNNING falls
    * - Write of STEP near a block end
      - the update uses STEP as held in cycle c0+8, where c0 is the cycle in which the block's last pair arrives
+   * - Write of CTRL that changes HOLD_TARGET near a block end
+     - the update uses HOLD_TARGET as held in cycle c0+8: a write taken in c0+7 or earlier decides this update, one taken in c0+8 or later the next
+   * - Write of CTRL that changes HOLD_TARGET in the cycle of the convergence clear (c0+8)
+     - the write wins as any CTRL write does: TRAIN and HOLD_TARGET take the written values, the convergence is ignored, and block b's update uses the HOLD_TARGET held before the write
+   * - Write of HOLD_TARGET and of TRAIN
+     - always together, since both are fields of CTRL: both take the written values at the same edge, and the write has every effect of its TRAIN value (a TRAIN = 1 write clears CONVERGED and BLOCK_COUNT and restarts training from STOP)
+   * - Convergence clear and HOLD_TARGET
+     - the clear changes TRAIN only; HOLD_TARGET keeps its value
    * - Read of ERR_ENERGY, BLOCK_COUNT or STATUS in the cycle they change
      - the value before the edge
    * - Access while the compute domain is in reset

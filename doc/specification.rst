@@ -166,8 +166,9 @@ Over a block, in integer LSB units,
 * H\ :sub:`k` = sum over the block's samples n of ε[n] · d[n−k], k = 1, 2, 3 (LSB 2\ :sup:`−16`)
 * E = sum over the block's samples n of ε[n]\ :sup:`2`
 
-At the end of the block every equalizer tap and every free target tap is
-stepped at once. With W and g the taps in LSB units, s = 8 + STEP for the
+At the end of the block every equalizer tap is stepped, and every free
+target tap is stepped at the same edge unless CTRL.HOLD_TARGET holds the
+target (see Training). With W and g the taps in LSB units, s = 8 + STEP for the
 equalizer and s = 5 + STEP for the target,
 
 * W\ :sub:`k` ← sat12(W\ :sub:`k` + ((−G\ :sub:`k` + 2\ :sup:`s−1`) >>> s))
@@ -327,8 +328,8 @@ Normal operation:
    counted.
 #. When the last pair of block b arrives in cycle c\ :sub:`0`, the block's
    energy E is in ERR_ENERGY from edge c\ :sub:`0`\ +8, and the taps are
-   stepped at edge c\ :sub:`0`\ +10 with STEP as held in cycle
-   c\ :sub:`0`\ +8. BLOCK_COUNT is incremented at the same edge.
+   stepped at edge c\ :sub:`0`\ +10 with STEP and HOLD_TARGET as held in
+   cycle c\ :sub:`0`\ +8. BLOCK_COUNT is incremented at the same edge.
 
 Stopping:
 
@@ -361,6 +362,28 @@ Stopping:
   takes effect without further valid cycles, and a restarted block never adds
   to the sums of an abandoned one, because each block loads its accumulators
   with its first products.
+
+Holding the target:
+
+* CTRL.HOLD_TARGET selects equalizer-only training. An update whose cycle
+  c\ :sub:`0`\ +8 sees HOLD_TARGET = 1 steps the equalizer taps exactly as
+  before and leaves TGT_TAP[1..3] unchanged. Nothing else depends on it: the
+  target's gradient sums, the block energy, the convergence test,
+  BLOCK_COUNT and RUNNING behave as with HOLD_TARGET = 0.
+* The usual sequence is a joint training to convergence, then a write of
+  CTRL = 0x3 (HOLD_TARGET and TRAIN) whenever the equalizer is to follow a
+  drifting line while the target stays as trained.
+* CTRL is one register, so every write of CTRL writes both fields. A write
+  that changes HOLD_TARGET with TRAIN = 1 is also a write of TRAIN = 1, with
+  all of its effects above (CONVERGED and BLOCK_COUNT cleared, a restart in
+  STOP, a win over the convergence clear in cycle c\ :sub:`0`\ +8), and one
+  with TRAIN = 0 stops training. Software that changes HOLD_TARGET during a
+  run therefore writes CTRL = 0x3 or 0x1 and sees BLOCK_COUNT start again.
+* A write taken in cycle w is held from edge w+1. A write taken in cycle
+  c\ :sub:`0`\ +7 or earlier decides the update of block b, and one taken in
+  cycle c\ :sub:`0`\ +8 or later decides the next update.
+* The hardware's convergence clear changes TRAIN only. HOLD_TARGET keeps its
+  value until it is written or the compute domain is reset.
 
 While RUNNING is 1, writes to the taps, DELAY and BLOCK_LEN are refused, so a
 tap write can never meet an update. CTRL, STEP and CONV_THRESH stay writable
@@ -632,3 +655,35 @@ sits in the middle of a row, and the rails join TopMetal1 by via stacks where
 they cross it. The TopMetal1 pitch therefore sets each rail's span. The
 measured drops are given in the README with the run that made them. No grid
 runs over the notch.
+
+Revisions
+---------
+
+The revision field ID[15:8] tells the two builds apart. Both are hardened
+from the same RTL of revision 0, and revision 1 is applied to the routed
+revision-0 layout as an ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID[15:8]
+     - Release
+     - Change
+   * - 0
+     - 0x00
+     - 1.0
+     - first release; CTRL[1] is reserved, reads 0 and ignores writes, and
+       every update steps the target taps
+   * - 1
+     - 0x01
+     - 1.1
+     - CTRL[1] HOLD_TARGET (see Training)
+
+In the RTL, revision 1 adds the register ``hold_target`` to ``teq_regs``
+beside ``train``, reads it in CTRL[1], and gates the target group's copy of
+the block-end enable ``update`` in ``teq_train`` with the value held in cycle
+c\ :sub:`0`\ +8. The accumulators and the stepping logic of the target slices
+are unchanged, so a held update discards the block's H sums as an abandoned
+block does. The new register is a scan flop of its own in one of the compute
+chains.

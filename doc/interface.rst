@@ -7,9 +7,8 @@ arithmetic and the training sequence are defined in the Arriswise-TEQ
 specification; cycle numbers here count ``clk`` cycles unless ``hclk`` is
 named.
 
-The document describes revision 1 (release 1.1). Revision 0 (release 1.0)
-has the same ports and map, except that ID[15:8] reads 0x00 and CTRL[1] is
-reserved, so every update steps the target taps.
+The document describes revision 1 (release 1.1). The differences from
+revision 0 (release 1.0) are given in the specification's Revisions section.
 
 Ports
 -----
@@ -150,7 +149,9 @@ Register map
 ------------
 
 The register file is accessed over AHB-Lite in words. Addresses are byte
-addresses on ``ahb_addr[7:0]``. Reserved bits read 0 and ignore writes. Taps
+addresses on ``ahb_addr[7:0]``. Reserved bits read 0 and ignore writes, and
+software writes them as 0, since a later revision may give them a meaning.
+Taps
 are read sign-extended to 32 bits, and a tap write takes bits [11:0].
 
 .. list-table::
@@ -267,8 +268,10 @@ Where requests meet
      - Outcome
    * - Tap write and a block-end update
      - cannot meet: tap writes are refused while RUNNING is 1, and RUNNING falls at the edge of the last update
-   * - Write of CTRL and the hardware's convergence clear in the same cycle
-     - the write wins; the convergence is ignored and CONVERGED is not set
+   * - Write of CTRL in cycle c0+8, where the hardware's convergence clear is decided
+     - the write wins; TRAIN and HOLD_TARGET take the written values, the convergence is ignored and CONVERGED is not set, and block b's update uses the HOLD_TARGET held before the write
+   * - Write of CTRL in cycle c0+9 of a converged block
+     - TRAIN = 1 restarts training as in STOP, CONVERGED stays 0 and BLOCK_COUNT is cleared without counting block b's update; TRAIN = 0 changes only HOLD_TARGET, and CONVERGED is set at edge c0+10
    * - Write of TRAIN = 1 while training drains (STOP)
      - RUNNING stays 1 and training restarts after the pending update
    * - Write of TRAIN = 0 in mid-block
@@ -276,13 +279,9 @@ Where requests meet
    * - Write of STEP near a block end
      - the update uses STEP as held in cycle c0+8, where c0 is the cycle in which the block's last pair arrives
    * - Write of CTRL that changes HOLD_TARGET near a block end
-     - the update uses HOLD_TARGET as held in cycle c0+8: a write taken in c0+7 or earlier decides this update, one taken in c0+8 or later the next
-   * - Write of CTRL that changes HOLD_TARGET in the cycle of the convergence clear (c0+8)
-     - the write wins as any CTRL write does: TRAIN and HOLD_TARGET take the written values, the convergence is ignored, and block b's update uses the HOLD_TARGET held before the write
+     - a write taken in c0+7 or earlier decides block b's update, one taken in c0+8 or later the next update
    * - Write of HOLD_TARGET and of TRAIN
-     - always together, since both are fields of CTRL: both take the written values at the same edge, and the write has every effect of its TRAIN value (a TRAIN = 1 write clears CONVERGED and BLOCK_COUNT and restarts training from STOP)
-   * - Convergence clear and HOLD_TARGET
-     - the clear changes TRAIN only; HOLD_TARGET keeps its value
+     - always together, since both are fields of CTRL; both take the written values at the same edge
    * - Read of ERR_ENERGY, BLOCK_COUNT or STATUS in the cycle they change
      - the value before the edge
    * - Access while the compute domain is in reset

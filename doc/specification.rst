@@ -367,23 +367,31 @@ Holding the target:
 
 * CTRL.HOLD_TARGET selects equalizer-only training. An update whose cycle
   c\ :sub:`0`\ +8 sees HOLD_TARGET = 1 steps the equalizer taps exactly as
-  before and leaves TGT_TAP[1..3] unchanged. Nothing else depends on it: the
-  target's gradient sums, the block energy, the convergence test,
-  BLOCK_COUNT and RUNNING behave as with HOLD_TARGET = 0.
-* The usual sequence is a joint training to convergence, then a write of
-  CTRL = 0x3 (HOLD_TARGET and TRAIN) whenever the equalizer is to follow a
-  drifting line while the target stays as trained.
-* CTRL is one register, so every write of CTRL writes both fields. A write
-  that changes HOLD_TARGET with TRAIN = 1 is also a write of TRAIN = 1, with
-  all of its effects above (CONVERGED and BLOCK_COUNT cleared, a restart in
-  STOP, a win over the convergence clear in cycle c\ :sub:`0`\ +8), and one
-  with TRAIN = 0 stops training. Software that changes HOLD_TARGET during a
-  run therefore writes CTRL = 0x3 or 0x1 and sees BLOCK_COUNT start again.
-* A write taken in cycle w is held from edge w+1. A write taken in cycle
-  c\ :sub:`0`\ +7 or earlier decides the update of block b, and one taken in
-  cycle c\ :sub:`0`\ +8 or later decides the next update.
+  before and leaves TGT_TAP[1..3] unchanged. Only that write of the target
+  taps is suppressed. The gradient sums, the block energy, the convergence
+  test, BLOCK_COUNT and RUNNING follow the same rules with the taps in use,
+  and the H sums of a held block are discarded like those of an abandoned
+  one.
+* The usual sequence is a joint training to convergence, then CONV_THRESH
+  written 0 (or lower) and CTRL written 0x3 (HOLD_TARGET and TRAIN) for as
+  long as the equalizer is to follow a drifting line. A threshold that the
+  trained line already meets would end the held run after its first block.
+* CTRL is one register, so every write of CTRL writes both fields, and its
+  TRAIN value has the effects given above. Software that changes
+  HOLD_TARGET during a run writes 0x3 or 0x1 and sees BLOCK_COUNT start
+  again. A write with TRAIN = 0 in IDLE changes HOLD_TARGET alone. A write
+  with TRAIN = 0 never changes CONVERGED or BLOCK_COUNT.
 * The hardware's convergence clear changes TRAIN only. HOLD_TARGET keeps its
   value until it is written or the compute domain is reset.
+
+After a convergence the controller is in BLOCK with TRAIN = 0 in cycle
+c\ :sub:`0`\ +9 and enters IDLE at edge c\ :sub:`0`\ +10, where block b's
+update is written. A CTRL write taken in cycle c\ :sub:`0`\ +9 therefore
+meets the convergence after the clear. With TRAIN = 1 it restarts training
+as a write in STOP does: RUNNING stays 1, the controller enters ARMED at edge
+c\ :sub:`0`\ +10 with the fill count kept, CONVERGED stays 0 and BLOCK_COUNT
+is cleared at that edge, so block b's update is not counted. With TRAIN = 0 it changes only HOLD_TARGET, and
+CONVERGED is set at edge c\ :sub:`0`\ +10.
 
 While RUNNING is 1, writes to the taps, DELAY and BLOCK_LEN are refused, so a
 tap write can never meet an update. CTRL, STEP and CONV_THRESH stay writable
@@ -678,12 +686,21 @@ revision-0 layout as an ECO.
    * - 1
      - 0x01
      - 1.1
-     - CTRL[1] HOLD_TARGET (see Training)
+     - CTRL[1] HOLD_TARGET (see Training); the scan chain that holds
+       ``train`` is one flop longer
 
-In the RTL, revision 1 adds the register ``hold_target`` to ``teq_regs``
-beside ``train``, reads it in CTRL[1], and gates the target group's copy of
-the block-end enable ``update`` in ``teq_train`` with the value held in cycle
-c\ :sub:`0`\ +8. The accumulators and the stepping logic of the target slices
-are unchanged, so a held update discards the block's H sums as an abandoned
-block does. The new register is a scan flop of its own in one of the compute
-chains.
+The revision-1 RTL is the revision-0 RTL with one patch applied. It adds
+the register ``hold_target`` to ``teq_regs`` beside ``train``, on the free
+``clk`` with the same synchronous reset, and reads it in CTRL[1]. In
+``teq_train`` the target group's copy of the block-end enable,
+``update[TGT_GROUP]``, which is loaded at edge c\ :sub:`0`\ +9 from the
+block's last pair flag, is loaded with that flag and the inverse of
+``hold_target``, so the update uses the value held in cycle
+c\ :sub:`0`\ +8. That copy is a flop of its own, which feeds only the
+target slices, in both revision-0 netlists. The accumulators and the
+stepping logic of the target slices are unchanged.
+
+In the layout ``hold_target`` is a scan flop placed beside ``train`` and
+stitched into the chain that holds ``train``, just ahead of it, so that chain
+is one flop longer than in revision 0. The other chains, the scan ports and
+the clock tree's structure are unchanged.

@@ -667,9 +667,10 @@ runs over the notch.
 Revisions
 ---------
 
-The revision field ID[15:8] tells the two builds apart. Both are hardened
-from the same RTL of revision 0, and revision 1 is applied to the routed
-revision-0 layout as an ECO.
+The revision field ID[15:8] tells the two builds apart. Revision 0 is
+hardened from its RTL. Revision 1 is not placed and routed anew: its change
+is applied to the routed revision-0 layout as an ECO, and proved equal to
+the revision-1 RTL.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``teq_asap7`` and ``teq_ihp`` is commit 2566b9b, tagged
-``v1.0``. It was signed off by one run of ``make signoff
+Release 1.0 of ``teq_asap7`` and ``teq_ihp`` is commit 2566b9b. It was
+signed off by one run of ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean checkout of that commit beside the
 locked limits, with an empty build folder. The run rebuilt both kits from the
 RTL through synthesis, floorplan, placement, clock tree, routing, the eco

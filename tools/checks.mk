@@ -1,8 +1,8 @@
 # project checks beside sign-off: four-state reset, scan flush, hand-off views and the two-instance row
 
-CHECKS_DIR := $(BUILD)/checks/$(KIT)
+CHECKS_DIR := $(BUILD)/checks/$(KIT)$(REV_SUFFIX)
 CHECKS_THREADS := 4
-CHECKS_JSON := designs/teq_$(KIT).json
+CHECKS_JSON := designs/teq_$(KIT)$(REV_SUFFIX).json
 CHECKS_LAYOUT := $(KIT_BUILD)/layout
 CHECKS_RTL = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(CHECKS_JSON))
 CHECKS_PERIODS = $(shell python3 -c 'import json, sys; \
@@ -83,15 +83,16 @@ reset-x-final: $(CHECKS_DIR)/models/models.txt
 	@test -s $(RESET_X_FINAL) || { echo "reset_x: no netlist $(RESET_X_FINAL) (make finish)"; exit 1; }
 	$(call reset_x_run,$(CHECKS_DIR)/reset_x/final,$(RESET_X_FINAL))
 
-# Each case edits rtl/teq_NAME.sv, named by the case file, in a copy. The
-# check must fail on every one.
+# Each case edits the design's teq_NAME.sv, named by the case file, in a
+# copy. The check must fail on every one.
 reset-x-cases: $(CHECKS_DIR)/models/models.txt
 	@for case in tests/cases/reset_x_*.sed; do \
 		name=$$(basename $$case .sed); module=$${name#reset_x_}; module=$${module%%_*}; \
 		dir=$(CHECKS_DIR)/reset_x/$$name; mkdir -p $$dir; \
-		sed -f $$case rtl/teq_$$module.sv > $$dir/teq_$$module.sv; \
-		if cmp -s rtl/teq_$$module.sv $$dir/teq_$$module.sv; then echo "$$case: changes nothing in rtl/teq_$$module.sv"; exit 1; fi; \
-		{ echo tests/reset_x/teq_reset_x_tb.sv; printf '%s\n' $(CHECKS_RTL) | sed "s|^rtl/teq_$$module.sv$$|$$dir/teq_$$module.sv|"; \
+		source=$$(printf '%s\n' $(CHECKS_RTL) | grep "/teq_$$module.sv$$"); \
+		sed -f $$case $$source > $$dir/teq_$$module.sv; \
+		if cmp -s $$source $$dir/teq_$$module.sv; then echo "$$case: changes nothing in $$source"; exit 1; fi; \
+		{ echo tests/reset_x/teq_reset_x_tb.sv; printf '%s\n' $(CHECKS_RTL) | sed "s|^$$source$$|$$dir/teq_$$module.sv|"; \
 			sed 's/^/-v /' $(CHECKS_DIR)/models/models.txt; } > $$dir/sources.f; \
 		bash tests/reset_x/run_reset_x.sh $$dir $$dir/sources.f $(word 1,$(CHECKS_PERIODS)) $(word 2,$(CHECKS_PERIODS)) \
 			$(CHECKS_SIM) > $$dir/result.txt 2>&1; \
@@ -100,7 +101,7 @@ reset-x-cases: $(CHECKS_DIR)/models/models.txt
 
 # scan flush through every chain of the stitched netlist
 SCAN_NETLIST ?= $(CHECKS_LAYOUT)/final.v
-SCAN_REPORT ?= $(CHECKS_LAYOUT)/place.log
+SCAN_REPORT ?= $(CHECKS_LAYOUT)/$(if $(REV),eco,place).log
 SCAN_DIR := $(CHECKS_DIR)/scan_flush
 
 scan-flush: $(CHECKS_DIR)/models/models.txt
@@ -249,7 +250,8 @@ views-cases: $(VIEW_CHECK_INPUTS) $(wildcard tests/cases/views_*.py)
 # Checked views for the chip, each with a first line that names this target.
 # views/ holds the copies that are committed.
 HANDOFF_VIEWS_DIR := $(CHECKS_DIR)/views
-HANDOFF_VIEWS_TARGET := make update-views KIT=$(KIT)
+HANDOFF_VIEWS_TARGET := make update-views KIT=$(KIT)$(if $(REV), REV=$(REV))
+VIEWS_COMMITTED_DIR := views$(if $(REV),/$(REV))
 
 handoff-views: views
 	@mkdir -p $(HANDOFF_VIEWS_DIR)
@@ -261,7 +263,8 @@ handoff-views: views
 
 # sign-off holds the committed copies to a fresh build, so they are renewed only by hand
 update-views: handoff-views
-	cp $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef $(HANDOFF_VIEWS_DIR)/teq_$(KIT)_*.lib views/
+	@mkdir -p $(VIEWS_COMMITTED_DIR)
+	cp $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef $(HANDOFF_VIEWS_DIR)/teq_$(KIT)_*.lib $(VIEWS_COMMITTED_DIR)/
 
 # two abutted instances, flat, with each instance's own parasitics
 # $(1) corner, $(2) case file or empty

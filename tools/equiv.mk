@@ -35,9 +35,13 @@ EQUIV_DIR := $(KIT_BUILD)/equiv
 # the last netlist of the flow that ci runs, from global placement with the chains stitched
 PLACED_NETLIST := $(KIT_BUILD)/layout/place.v
 
-.PHONY: equiv equiv-placed
+.PHONY: equiv equiv-placed equiv-final
 equiv: $(KIT_BUILD)/synth/teq.v
 	$(call prove_netlist,$(EQUIV_DIR)/synth,$<)
 
 equiv-placed: $(PLACED_NETLIST) $(KIT_BUILD)/synth/teq.v
 	$(call prove_netlist,$(EQUIV_DIR)/placed,$<)
+
+# the routed netlist, which for a revision is the netlist after its ECO
+equiv-final: $(KIT_BUILD)/layout/final.v $(KIT_BUILD)/synth/teq.v
+	$(call prove_netlist,$(EQUIV_DIR)/final,$<)

@@ -4,6 +4,7 @@ LAYOUT_SDC ?= constraints/teq_func.sdc
 LAYOUT_THREADS ?= 4
 LAYOUT_TOOL ?= laypnr
 LAYOUT_STAGES := floorplan place cts route eco finish
+RELEASE_LAYOUT := $(RELEASE_BUILD)/layout
 
 LAYOUT_ENV = KIT=$(KIT) \
 	RESULTS=$(abspath $(LAYOUT_DIR)) \
@@ -20,6 +21,19 @@ layout_inputs.route := $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb flow/route.tcl
 layout_inputs.eco := $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_timing.tcl \
 	handoff/extract.tcl handoff/setup.tcl
 layout_inputs.finish := $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/layout_gds.py
+
+# A revision starts from the routed database of revision 0 after its eco
+# stage: its own eco stage is the revision's script, and finish follows.
+ifneq ($(REV),)
+LAYOUT_STAGES := eco finish
+layout_inputs.eco := $(LAYOUT_COMMON) $(RELEASE_LAYOUT)/eco.odb $(RELEASE_LAYOUT)/route_drc.rpt eco/hold_target.tcl \
+	eco/$(KIT).tcl flow/eco_timing.tcl handoff/extract.tcl handoff/setup.tcl
+layout_script.eco := eco/hold_target.tcl
+layout_env.eco := START=$(abspath $(RELEASE_LAYOUT)/eco.odb)
+
+$(RELEASE_LAYOUT)/eco.odb $(RELEASE_LAYOUT)/route_drc.rpt: FORCE
+	$(MAKE) REV= eco
+endif
 
 .PHONY: $(LAYOUT_STAGES) layout-clean check-floorplan check-floorplan-cases check-flow check-flow-cases
 
@@ -41,9 +55,10 @@ $(LAYOUT_DIR)/$(1).inputs: $$(layout_inputs.$(1)) FORCE
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	@echo "layout $(KIT) $(1): $(LAYOUT_DIR)/$(1).log"
 	@rm -f $$@
-	@$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || \
+	@$(LAYOUT_ENV) $$(layout_env.$(1)) $(LAYOUT_TOOL) -exit $$(or $$(layout_script.$(1)),flow/$(1).tcl) \
+		> $(LAYOUT_DIR)/$(1).log 2>&1 || \
 		{ grep -E '^(FAIL|Error)|\[ERROR' $(LAYOUT_DIR)/$(1).log | tail -20; rm -f $$@; exit 1; }
-	@grep -E '^(worst slack|tns|utilization|slvt share|region|scan: chain|eco)' $(LAYOUT_DIR)/$(1).log || true
+	@grep -E '^(worst slack|tns|utilization|slvt share|region|scan: chain|eco|revision)' $(LAYOUT_DIR)/$(1).log || true
 endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))

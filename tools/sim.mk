@@ -1,7 +1,7 @@
 # testbench runs: four-state in poppy, and in Verilator the way sign-off builds and runs them
 
-BENCH_JSON ?= designs/teq_$(KIT).json
-BENCH_DIR := $(BUILD)/bench/$(KIT)
+BENCH_JSON ?= designs/teq_$(KIT)$(REV_SUFFIX).json
+BENCH_DIR := $(BUILD)/bench/$(KIT)$(REV_SUFFIX)
 BENCH_THREADS := 4
 BENCH_QUERY := python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
 	q = sys.argv[2]; \

@@ -1,5 +1,5 @@
 SYNTH_DIR := $(KIT_BUILD)/synth
-DESIGN_JSON := designs/teq_$(KIT).json
+DESIGN_JSON := designs/teq_$(KIT)$(REV_SUFFIX).json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
 
 # slow-corner libraries, every vt flavour on asap7 with rvt first

@@ -3,12 +3,40 @@ KIT ?= asap7
 THREADS ?= 8
 export KIT
 
+# revision: empty for revision 0 (release 1.0), r1 for revision 1, which is
+# an ECO on the routed layout of revision 0
+REV ?=
+REV_SUFFIX := $(if $(REV),_$(REV))
+
 BUILD := build
-KIT_BUILD := $(BUILD)/$(KIT)
+KIT_BUILD := $(BUILD)/$(KIT)$(if $(REV),/$(REV))
+RELEASE_BUILD := $(BUILD)/$(KIT)
 CI_DIR := $(BUILD)/ci
 
 .PHONY: all
 all: place
+
+# Revision 1 is built from a copy of the RTL and testbench with the ECO's
+# patch applied. A file of the copy is written only when its content
+# changes, so what is built from it is redone only then.
+ECO_PATCH := eco/hold_target.patch
+ECO_SOURCE := $(BUILD)/r1/src
+ECO_BASE := $(wildcard rtl/*.sv rtl/kit/*.sv tb/*.sv)
+
+.PHONY: eco-source
+eco-source: $(ECO_PATCH) $(ECO_BASE)
+	@rm -rf $(ECO_SOURCE).new
+	@mkdir -p $(ECO_SOURCE).new
+	@cp -r rtl tb $(ECO_SOURCE).new/
+	@patch -d $(ECO_SOURCE).new -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	@cd $(ECO_SOURCE).new && find . -type f -printf "%P\n" | sort | while read -r file; do \
+		target=../src/$$file; \
+		if ! cmp -s $$file $$target; then mkdir -p $$(dirname $$target); cp $$file $$target; echo "eco-source: $$file"; fi; \
+	done
+	@rm -rf $(ECO_SOURCE).new
+
+$(ECO_SOURCE)/%:
+	$(MAKE) eco-source
 
 .DELETE_ON_ERROR:
 
@@ -16,9 +44,11 @@ include $(sort $(wildcard tools/*.mk))
 
 # checks of every landing: rtl and bench of both levels, then each kit through global placement
 .PHONY: ci ci-kit
-ci:
+ci: eco-source
 	signoff run signoff/teq_asap7.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/asap7/function
 	signoff run signoff/teq_ihp.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/ihp/function
+	signoff run signoff/teq_asap7_r1.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/asap7_r1/function
+	signoff run signoff/teq_ihp_r1.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/ihp_r1/function
 	$(MAKE) ci-kit KIT=asap7
 	$(MAKE) ci-kit KIT=ihp
 
@@ -38,21 +68,28 @@ doc/images/teq_$(KIT).png: $(KIT_BUILD)/layout/final_floorplan.png
 
 # every level from the committed files to GDS, then sign-off one level at a time and the project's own checks
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-asap7 signoff-ihp
+.PHONY: signoff signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1
 signoff:
-	$(MAKE) -k signoff-asap7 signoff-ihp
+	$(MAKE) -k signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1
 
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
 	$(MAKE) KIT=$* checks clock-targets closure-cases
 
+# revision 1 from the routed layout of revision 0, and its ECO netlist
+# proved equal to a synthesis of the patched RTL
+signoff-asap7-r1 signoff-ihp-r1: signoff-%-r1: eco-source
+	$(MAKE) KIT=$* REV=r1 synth finish handoff-views
+	signoff run signoff/teq_$*_r1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final
+
 # closure record of a level from its last sign-off, renewed by hand like the views
-SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)
+SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)$(REV_SUFFIX)
 CLOSURE_CASE_DIR = $(CHECKS_DIR)/closure
 .PHONY: closure closure-cases
 closure:
-	python3 runs/closure_record.py $(SIGNOFF_DIR) runs/closure_$(KIT).rst
+	python3 runs/closure_record.py $(SIGNOFF_DIR) runs/closure_$(KIT)$(REV_SUFFIX).rst
 
 closure-cases:
 	@rm -rf $(CLOSURE_CASE_DIR) && mkdir -p $(CLOSURE_CASE_DIR)
@@ -77,7 +114,7 @@ clock-targets: $(VIEW_TABLES)
 # hand-off package for chip integration: GDS, LEF, Liberty, netlists, SPEF and standalone SDC of one kit
 DELIVER_DIR := $(KIT_BUILD)/deliver
 DELIVER_LAYOUT = $(dir $(HANDOFF_NETLIST))
-DELIVER_TARGET = make deliver KIT=$(KIT)
+DELIVER_TARGET = make deliver KIT=$(KIT)$(if $(REV), REV=$(REV))
 
 # Standalone constraints for each mode and corner, with the port budgets as
 # numbers from the clock port. The budgets count from the clock tree's mean
@@ -86,7 +123,7 @@ STANDALONE_DIR := $(HANDOFF_DIR)/standalone
 STANDALONE_MODES := func shift
 STANDALONE_SDCS := $(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	$(STANDALONE_DIR)/teq_$(KIT)_$(mode)_$(corner).sdc))
-STANDALONE_TARGET = make standalone-sdc KIT=$(KIT)
+STANDALONE_TARGET = make standalone-sdc KIT=$(KIT)$(if $(REV), REV=$(REV))
 
 .PHONY: deliver deliver-package standalone-sdc standalone-sdc-check standalone-sdc-cases
 

@@ -10,3 +10,7 @@ set revision_cells {
     inv {INVx1_ASAP7_75t_R {A} Y}
 }
 set revision_buffer_cell BUFx2_ASAP7_75t_R
+
+# cells that carry a net unchanged or inverted
+set revision_buffers {BUFx* HB*}
+set revision_inverters {INVx*}

@@ -228,27 +228,41 @@ proc gate_pin {pin function name inputs} {
     $pin connect [add_gate $function $name $connected]
 }
 
-# the copy of a buffered net whose driver is nearest a point
+# The copy of a buffered net whose driver is nearest a point. The reset
+# tree also holds inverters, so a copy counts only after an even number.
 proc nearest_copy {net x y} {
     set best $net
     set best_distance inf
-    set queue [list $net]
+    set seen [dict create]
+    set queue [list $net 0]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
+        lassign $queue net inverted
+        set queue [lrange $queue 2 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
             if {[$iterm isOutputSignal]} {
+                if {$inverted} continue
                 lassign [$inst getLocation] driver_x driver_y
                 set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
                 if {$distance < $best_distance} {
                     set best $net
                     set best_distance $distance
                 }
-            } elseif {[is_repeater $inst]} {
-                set output [[output_pin $inst] getNet]
-                if {[lsearch -exact $queue $output] < 0} { lappend queue $output }
+                continue
             }
+            set flip -1
+            foreach pattern $::revision_buffers {
+                if {[string match $pattern $master]} { set flip 0 }
+            }
+            foreach pattern $::revision_inverters {
+                if {[string match $pattern $master]} { set flip 1 }
+            }
+            if {$flip < 0} continue
+            set output [[output_pin $inst] getNet]
+            if {[dict exists $seen [$output getName]]} continue
+            dict set seen [$output getName] 1
+            lappend queue $output [expr {$inverted ^ $flip}]
         }
     }
     return $best

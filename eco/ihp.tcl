@@ -11,3 +11,7 @@ set revision_cells {
     inv {sg13g2_inv_1 {A} Y}
 }
 set revision_buffer_cell sg13g2_buf_2
+
+# cells that carry a net unchanged or inverted
+set revision_buffers {sg13g2_buf_* sg13g2_dlygate*}
+set revision_inverters {sg13g2_inv_*}

@@ -705,3 +705,65 @@ In the layout ``hold_target`` is a scan flop placed beside ``train`` and
 stitched into the chain that holds ``train``, just ahead of it, so that chain
 is one flop longer than in revision 0. The other chains, the scan ports and
 the clock tree's structure are unchanged.
+
+ECO plan of revision 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the routed revision-0 database after its eco stage and
+leaves every start cell where it is. It finds its objects by name and by
+connection: ``train``, the channel's request registers (``acc_valid``,
+``acc_write``, ``acc_addr``, ``acc_size``, ``acc_wdata[1]``), the read word
+registers ``link_rdata[1]`` and ``link_rdata[8]``, into which CTRL[1] and the
+revision bit ID[8] are read, the copy of ``update`` whose registers all lie
+in the target slices, and the copy of the compute reset nearest ``train``.
+The new logic reads the request registers directly, in the cycle in which
+``teq_regs`` decodes the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cells
+     - ASAP7
+     - IHP SG13G2
+   * - ``hold_target`` scan flop, with the clock, scan enable and reset pin of
+       ``train``, ahead of ``train`` in its chain
+     - 1
+     - 1
+   * - decode: address bits [7:4] zero, bits 3, 1 and 0 zero, size bits 2
+       and 0 zero, CTRL read, ID read, CTRL write
+     - 6
+     - 6
+   * - next state: keep, load, select, compute reset
+     - 4
+     - 4
+   * - read word bits 1 and 8
+     - 2
+     - 2
+   * - target group's update
+     - 1
+     - 1
+   * - inverters for a register output of the other polarity
+     - 3
+     - 2
+   * - total
+     - 17
+     - 16
+
+ASAP7 flops have only an inverted output, so six true values are needed
+(``acc_valid``, ``acc_write``, ``acc_size[1]``, ``acc_addr[2]``,
+``acc_wdata[1]`` and ``hold_target``). Three of those registers already
+drive an inverter, which the ECO reuses. IHP flops have only a true output,
+so ``acc_addr[2]`` and ``hold_target`` are inverted, and the zero tests are
+NOR gates. No start cell is moved, resized or removed.
+
+Every net whose pins change is routed again: the net of each new cell (17 and
+16) and the existing nets that gain or lose a pin (21 and 22), which are the
+register outputs that the decode reads (14), the three data inputs that the
+new gates now drive, the scan input of ``train``, the clock and scan-enable
+nets that the flop joins, the reset copy that its next state reads, and on
+IHP the tie of the flop's reset pin. That is 38 nets on each kit. Detailed routing may route again a neighbour of a new wire, for
+which one net for each new cell is allowed. These figures are the revision's
+goals: 17 and 16 cells added, none removed, resized or moved, and at most 55
+and 54 nets routed again. A touched endpoint under the hold target of the
+eco stage would get a hold buffer of its own, which the goals do not allow
+for, so it would show as a missed goal.

@@ -129,3 +129,97 @@ their plusargs (see the testbench section of the README).
        of the compute reset holds a real sample, then is forwarded or
        refused.
      - bench run ``test=resets``; fault ``refused_before_reset_copy``
+
+Revision 1
+----------
+
+The change that adds CTRL[1] HOLD_TARGET was reviewed before its patch was
+written, by a reader who had the requirements, the plan and the revised
+specification and interface only, in one round. The fixes are in the
+specification's Training and Revisions sections and in the interface's
+register map and collision table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - A CTRL write taken in cycle c0+9 of a block that had just converged
+       had no defined outcome. With TRAIN = 1 three rules disagreed on
+       RUNNING, CONVERGED and a restart, and with TRAIN = 0 the rule for a
+       software stop contradicted the setting of CONVERGED. Revision 1 makes
+       such writes routine, because CTRL writes change HOLD_TARGET.
+     - serious
+     - The controller is in BLOCK with TRAIN = 0 in c0+9 and enters IDLE at
+       c0+10. A TRAIN = 1 write there restarts training as in STOP with
+       CONVERGED kept 0 and the update not counted, and a TRAIN = 0 write
+       changes only HOLD_TARGET, with CONVERGED set at c0+10.
+     - bench run ``test=control`` with ``+hold_target=1`` (CTRL written in
+       c0+7, c0+8 and c0+9 with every old and new value, with and without a
+       convergence); fault ``hold_target_lost``
+   * - H2
+     - The gate's sampling point was not tied to a flop. Gated after the
+       last copy flop it samples HOLD_TARGET in c0+9, and a write in c0+8
+       then decides the current update. Synthesis could also have merged the
+       target group's copy with another group's.
+     - minor
+     - The specification names ``update[TGT_GROUP]``, loaded at edge c0+9.
+       The ECO finds it as the copy whose registers all lie in the target
+       slices, and fails if the copy is shared.
+     - the ECO's log on both kits (``update[3]`` reaches 36 registers, all
+       in the target slices; the other copies none); the bench run above
+       with writes in c0+7 and c0+8
+   * - H3
+     - "Nothing else depends on it" was false for every block after a held
+       one, whose energy and gradients differ.
+     - minor
+     - The specification says that only the write of the target taps is
+       suppressed and that the rest follows the same rules with the taps in
+       use.
+     - the bench run above, bit-exact against the model over held blocks
+   * - H4
+     - After a convergence, CTRL = 0x3 with the old threshold trains one
+       block and stops again.
+     - minor
+     - The usual sequence writes CONV_THRESH 0 or lower first.
+     - a rule for software, not a behaviour of the block
+   * - H5
+     - The chain, the place and the length of the new scan flop were not
+       given, although the chain length shows at the scan ports.
+     - minor
+     - The flop is stitched just ahead of ``train`` in its chain, which
+       grows by one flop (chain 4 on ASAP7, chain 3 on IHP).
+     - scan flush of the revision-1 netlists through all eight chains
+   * - H6
+     - A revision-0 driver may write 1 to the reserved CTRL[1] and get
+       equalizer-only training on revision 1.
+     - note
+     - The interface asks software to write reserved bits as 0.
+     - a rule for software
+   * - H7
+     - The effect of a TRAIN = 0 write on CONVERGED and BLOCK_COUNT was only
+       implied, and in revision 1 such a write sets HOLD_TARGET alone.
+     - note
+     - The specification states that a TRAIN = 0 write never changes
+       CONVERGED or BLOCK_COUNT, and changes only HOLD_TARGET in IDLE.
+     - the bench run above (HOLD_TARGET set with training off)
+   * - H8
+     - Several rules were given two to five times, and the old collision row
+       did not name its cycle.
+     - note
+     - Each rule is given once, and the row names c0+8.
+     - the documents
+   * - H9
+     - No check was named for HOLD_TARGET = 0 behaving as revision 0.
+     - note
+     - The eleven unchanged bench runs, written for revision 0, pass on
+       revision 1 with HOLD_TARGET at 0, and the ECO netlist is proved equal
+       to a synthesis of the revision-1 RTL. No proof compares revision 1
+       with HOLD_TARGET held at 0 against revision 0.
+     - the bench on both revision-1 levels; ``make equiv-final REV=r1`` and
+       sign-off's equiv

@@ -200,3 +200,36 @@ deliver-package: handoff-views handoff standalone-sdc-check standalone-sdc-cases
 		done; \
 	} > manifest.tsv
 	@cat $(DELIVER_DIR)/manifest.tsv
+
+# DRC windows of the ASAP7 levels. Sign-off's deck checks a share of the die's
+# windows in each run, and each --seed draws another. The draws run one at a
+# time, since each keeps every core busy, and runs/drc_windows*.rst, which
+# this target writes, says which windows they reached.
+DRC_LEVEL := teq_asap7$(REV_SUFFIX)
+DRC_PREFIX := $(BUILD)/drc/$(if $(REV),$(REV),r0)
+DRC_DRAWS := default $(addprefix seed,1 2 3 4 5 6 7 8 $(if $(REV),,9 10 11))
+DRC_GDS := $(BUILD)/asap7$(if $(REV),/$(REV))/layout/final.gds
+DRC_RECORD := runs/drc_windows$(REV_SUFFIX).rst
+DRC_CASE_DIR := $(BUILD)/drc/cases$(REV_SUFFIX)
+PYTHON_KLAYOUT := $(or $(PYTHON_EXE),python3)
+.PHONY: drc-windows drc-windows-cases
+
+# A draw whose deck finds markers still writes its report, which the record
+# then fails on; a draw without a report fails here.
+$(DRC_PREFIX)_%/report.json: $(DRC_GDS)
+	@test "$(KIT)" = asap7 || { echo "drc-windows: ASAP7 only"; exit 1; }
+	signoff run signoff/$(DRC_LEVEL).toml --only drc $(if $(filter default,$*),,--seed $(*:seed%=%)) --out $(@D) \
+		> $(@D).log 2>&1; test -s $@ || { tail -5 $(@D).log; exit 1; }
+
+drc-windows: $(foreach draw,$(DRC_DRAWS),$(DRC_PREFIX)_$(draw)/report.json) runs/drc_windows.py
+	$(PYTHON_KLAYOUT) runs/drc_windows.py --title "DRC windows of $(DRC_LEVEL)" --out $(DRC_RECORD) \
+		$(foreach draw,$(DRC_DRAWS),$(draw)=$(DRC_PREFIX)_$(draw))
+
+drc-windows-cases: $(DRC_PREFIX)_default/report.json runs/drc_windows.py $(wildcard tests/cases/drc_windows_*.py)
+	@for case in tests/cases/drc_windows_*.py; do \
+		dir=$(DRC_CASE_DIR)/$$(basename $$case .py); mkdir -p $$dir; \
+		python3 $$case $(DRC_PREFIX)_default $$dir/draw || exit 1; \
+		$(PYTHON_KLAYOUT) runs/drc_windows.py --title case --out $$dir/record.rst default=$(DRC_PREFIX)_default \
+			bad=$$dir/draw > $$dir/result.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir/result.txt '^drc_windows: (error|FAIL)' || exit 1; \
+	done

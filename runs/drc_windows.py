@@ -39,6 +39,7 @@ PLACE_LAYER = (18, 0)
 MARGIN_UM = 0.6
 # shapes of the window beyond the square's, which come from the added tap
 EXTRA_SHAPES = 200
+TAP_CELL = re.compile(r"TAPCELL")
 
 
 class RecordError(Exception):
@@ -136,6 +137,18 @@ class Grid:
                        for index in range(self.columns * self.rows)}
         self.with_layout = {index for index in self.shapes
                             if not self.cell.begin_shapes_rec_touching(self.layer, self.tile(index, 0.0)).at_end()}
+        # A window in the notch holds nothing but the tap nearest to its
+        # square's centre, which sign-off adds to every window.
+        taps = [instance for instance in self.cell.each_inst() if TAP_CELL.search(instance.cell.name)]
+        if not taps:
+            raise RecordError(f"{gds} has no tap cell")
+        self.tap_shapes = {}
+        for index, square in self.shapes.items():
+            if square:
+                continue
+            centre = self.tile(index, MARGIN_UM).center()
+            nearest = min(taps, key=lambda tap: (tap.trans.disp - centre.to_v()).length())
+            self.tap_shapes[index] = shape_set(self.layout, self.cell.begin_shapes_rec_touching(self.layer, nearest.bbox()))
 
     def tile(self, index, halo):
         column, row = index % self.columns, index // self.columns
@@ -156,7 +169,12 @@ def place_windows(grid, draw):
             raise RecordError(f"{draw['label']}: window {number} has another database unit")
         held = [(len(square), index) for index, square in grid.shapes.items() if square and square <= shapes]
         if not held:
-            raise RecordError(f"{draw['label']}: window {number} holds the shapes of no square")
+            taps = [index for index, tap in grid.tap_shapes.items() if tap and tap == shapes]
+            if len(taps) != 1:
+                raise RecordError(f"{draw['label']}: window {number} holds the shapes of no square, "
+                                  f"and is the nearest tap of {len(taps)} empty squares")
+            placed[number] = taps[0]
+            continue
         count, index = max(held)
         if len(shapes) - count > EXTRA_SHAPES:
             raise RecordError(f"{draw['label']}: window {number} holds {len(shapes) - count} shapes beyond "
@@ -216,8 +234,8 @@ def write_record(title, draws, grid, placed, out):
         lines.append("    " + " ".join(cells))
     lines += [
         "",
-        "A star marks a window with no layout in its square, which a draw reaches only through",
-        "the cells at its edge.",
+        "A star marks a window with no layout in its square: a draw there checks only the",
+        "shapes at the square's edge, or only the tap that sign-off adds to every window.",
         "",
         f"Windows with layout reached by at least one draw: {sum(1 for i in with_layout if reached[i])} of {len(with_layout)}.",
         "Windows reached by no draw: " + (", ".join(str(i) for i in never) if never else "none") + ".",

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and again by a second read of the plan. Each row
+The plan was reviewed before design work from the requirements and the plan
+alone, and again in a second reading of the plan. Each row
 gives the failing case, its severity, the fix now in the specification or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the README).
@@ -133,9 +133,9 @@ their plusargs (see the testbench section of the README).
 Revision 1
 ----------
 
-The change that adds CTRL[1] HOLD_TARGET was reviewed before its patch was
-written, by a reader who had the requirements, the plan and the revised
-specification and interface only, in one round. The fixes are in the
+The change that adds CTRL[1] HOLD_TARGET was reviewed in one round before its
+patch was written, from the requirements, the plan and the revised
+specification and interface alone. The fixes are in the
 specification's Training and Revisions sections and in the interface's
 register map and collision table.
 

@@ -94,6 +94,48 @@ SS, TT and FF on ASAP7 and for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
      - size and SHA-256 of every other file, and the commit
      - ``make deliver``
 
+Revision 1 package
+~~~~~~~~~~~~~~~~~~
+
+``make deliver KIT=asap7 REV=r1`` (or ``ihp``) gathers the package of
+revision 1 in ``build/KIT/r1/deliver``, with the same file names as the
+package of release 1.0, and its manifest's first line names that target and
+the commit. Revision 1 is an ECO on the routed layout of release 1.0
+(specification, Revisions), so the target builds that layout first when it
+is missing. Release 1.1 is the commit that the runs record Release 1.1
+names. The two packages differ as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Revision 1 against release 1.0
+   * - ``teq_KIT.gds``, ``teq_KIT.v``, ``teq_KIT_pg.v``
+     - 17 new cells on ASAP7 and 16 on IHP, those of the specification's ECO
+       plan of revision 1; every cell of release 1.0 keeps its master and
+       place, and only the nets whose pins changed are routed again (41 and
+       49 in sign-off's count, runs record Revision 1)
+   * - ``teq_KIT.lef``
+     - the same size, L outline, pins, pin layers and pin order; the
+       obstructions follow the wires that were routed again
+   * - ``teq_KIT_CORNER.lib``
+     - written again from the revision's routed layout at every corner and
+       held to it by ``make views REV=r1``; the committed copies are in
+       ``views/r1/``
+   * - ``teq_CORNER.spef``
+     - extracted again, with the new and rerouted nets
+   * - ``teq_KIT_MODE_CORNER.sdc``
+     - written again from the same committed constraints; the port budgets
+       and exceptions are those of release 1.0
+   * - register map
+     - CTRL[1] is ``HOLD_TARGET`` and ID reads 0x7E01_01\ *TT* (interface
+       document, Register map); in release 1.0 CTRL[1] reads 0 and ID[15:8]
+       is 0x00
+   * - scan
+     - the flip-flop ``hold_target`` stands just ahead of ``train`` in its
+       chain, chain 4 on ASAP7 (481 flip-flops) and chain 3 on IHP (480), so
+       a pattern of that chain needs one more shift cycle
+
 The constraints in ``constraints/`` count every port budget from the clock
 tree's mean arrival at the registers, which they ask the timer for through a
 procedure of the sign-off installation. The standalone files state the same
@@ -272,3 +314,6 @@ flip-flop.
    * - 7
      - ``hclk``
      - 80
+
+In revision 1 the chain that holds ``train`` is one flip-flop longer:
+chain 4 on ASAP7 has 481 and chain 3 on IHP has 480 (Revision 1 package).

@@ -42,15 +42,21 @@ $(ECO_SOURCE)/%:
 
 include $(sort $(wildcard tools/*.mk))
 
-# checks of every landing: rtl and bench of both levels, then each kit through global placement
-.PHONY: ci ci-kit
+# checks of every landing: rtl and bench of the four levels, then each kit
+# through global placement. Each function run keeps about four cores busy,
+# so the four run side by side, and so do the two kits; each one's output is
+# printed whole when it ends.
+CI_LEVELS := asap7 ihp asap7_r1 ihp_r1
+.PHONY: ci ci-kit $(addprefix ci-function-,$(CI_LEVELS)) ci-kit-asap7 ci-kit-ihp
 ci: eco-source
-	signoff run signoff/teq_asap7.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/asap7/function
-	signoff run signoff/teq_ihp.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/ihp/function
-	signoff run signoff/teq_asap7_r1.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/asap7_r1/function
-	signoff run signoff/teq_ihp_r1.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/ihp_r1/function
-	$(MAKE) ci-kit KIT=asap7
-	$(MAKE) ci-kit KIT=ihp
+	$(MAKE) -j4 --output-sync=target $(addprefix ci-function-,$(CI_LEVELS))
+	$(MAKE) -j2 --output-sync=target ci-kit-asap7 ci-kit-ihp
+
+$(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
+	signoff run signoff/teq_$*.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/$*/function
+
+ci-kit-asap7 ci-kit-ihp: ci-kit-%:
+	$(MAKE) ci-kit KIT=$*
 
 ci-kit:
 	$(MAKE) synth floorplan place

@@ -185,3 +185,47 @@ standard-cell area without fill.
      - 0
      - 4,113 / 649,735
      - release_1_0
+   * - revision 1, the ECO on release 1.0
+     - both
+     - b0e68ad (ECO script of ca83994)
+     - the revision's ECO on the routed database after the eco stage, fill and GDS
+     - touched endpoints +155.3 ps / +0.209 ns
+     - 0
+     - touched endpoints +43.4 ps / +0.236 ns
+     - 38 nets routed again incrementally
+     - router markers as in release 1.0 (38 / 25)
+     - 4,114 / 649,947
+     - revision_1
+   * - DRC windows of release 1.0
+     - ASAP7
+     - b0e68ad, record at 541c9f4
+     - 12 draws of sign-off's DRC (default and seeds 1 to 11)
+     -
+     -
+     -
+     -
+     - 0 judged; 84 of 84 windows with layout reached
+     -
+     - drc_windows
+   * - DRC windows of revision 1
+     - ASAP7
+     - b0e68ad, record at 757329f
+     - 9 draws of sign-off's DRC (default and seeds 1 to 8)
+     -
+     -
+     -
+     -
+     - 0 judged; 84 of 84 windows with layout reached
+     -
+     - drc_windows_r1, revision_1
+   * - release 1.1, clean checkout with --release
+     - both, four levels
+     - 6f151e4
+     - GDS of release 1.0 and revision 1, SIGNOFF PASS with the release bars on all four levels, every own check, hand-off packages
+     - +53.8 ps / +0.194 ns (revision 1)
+     - 0
+     - +15.4 ps / +0.112 ns (revision 1)
+     - as first sign-off
+     - 0
+     - 4,114 / 649,947 (revision 1)
+     - release_1_1

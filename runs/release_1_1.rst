@@ -194,3 +194,19 @@ two kits' placement checks too; CI then passed on a clean clone of d9d48d5
 in 7 minutes 43 seconds. ``make deliver KIT=... REV=r1`` then gathered the
 revision-1 package of each kit in the release checkout (integration notes,
 Revision 1 package).
+
+Each package holds 16 files and a manifest that begins with the target and
+the commit. The standalone constraints of every mode and corner agreed with
+the committed ones within 0.0002% of the period on both kits, and the three
+bad constraint files were rejected on each.
+
+::
+
+    # make deliver KIT=asap7 REV=r1 at commit 6f151e4
+    teq_asap7.gds	35168178	6585f880fd1f68803617aa8b2f39f6a698200236b49739644cc28ecd4864ff8d
+    teq_asap7.lef	777111	b768fb8a8c9754c6cce58457473fde2b151ee3145b482da9ea0b05c6936c3aaf
+    standalone_sdc: PASS, 6 cases
+    # make deliver KIT=ihp REV=r1 at commit 6f151e4
+    teq_ihp.gds	57207086	d010432fcfc31f918aacb01868fd565e5a3ec748763198882c8ad95e180bafbb
+    teq_ihp.lef	330372	f2160ac90cc58b141e5e535d01c6f17bed491471d1d6a4f7a52b8fda7a98c79b
+    standalone_sdc: PASS, 6 cases

@@ -136,7 +136,8 @@ Own checks
 ----------
 
 Every own check passed after each level, and every bad input was rejected
-(46 in all, 11 or 12 for each level). The lines of the revision-1 levels:
+(46 in all, 11 or 12 for each level). The lines of the revision-1 levels,
+with the equivalence tool's verdict line given in short:
 
 ::
 
@@ -150,7 +151,7 @@ Every own check passed after each level, and every bad input was rejected
     flat_two: FF hold: 21 paths across the seam, worst slack 113 from u_west/u_core.u_ref.ref_out_start$_DFF_P_/QN ...
     flat_two: FF: PASS
     clock_targets: PASS, 3 corners
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en= ...
+    equiv-final: the equivalence tool gave EQUIVALENT, with scan_en held at 0
     # make KIT=ihp REV=r1 checks clock-targets equiv-final
     reset_x: both: PASS, 166 samples, every control output known once its reset acted
     scan_flush: chain 3: 480 flops, pattern seen after 480 shifts, not inverted
@@ -160,7 +161,7 @@ Every own check passed after each level, and every bad input was rejected
     flat_two: fast_1p32V_m40C hold: 21 paths across the seam, worst slack 0.5073 ...
     flat_two: fast_1p32V_m40C: PASS
     clock_targets: PASS, 3 corners
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en= ...
+    equiv-final: the equivalence tool gave EQUIVALENT, with scan_en held at 0
 
 The four-state reset check passed on the RTL, the synthesized and the final
 netlist of each level; the views passed at every corner of each kit; the

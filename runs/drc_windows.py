@@ -9,11 +9,13 @@ record in reStructuredText: each draw with its verdict and markers, the
 count of draws that reached each window, and the windows that no draw
 reached, with whether any layout lies in them.
 
-A window is placed by its content. A draw's window holds every shape of
-the layout that touches the window's box, whole; the script finds the box
-of that content for every tile of the grid from the full GDS and takes the
-tile whose box matches. Anything it cannot read or place is an error, and
-the record is then not written.
+A window is placed by its content. A draw's window holds, whole, every
+shape of the layout that touches its square of the grid grown by a margin,
+and the tap nearest to it. The script collects, from the full GDS, the
+shapes on the local-interconnect layer that touch each grown square, and
+places the window on the square with the most such shapes that all lie in
+the window, or, for a square with none, by the tap alone. Anything it
+cannot read or place is an error, and the record is then not written.
 
     drc_windows.py --title TITLE --out FILE LABEL=DIR [LABEL=DIR ...]
 
@@ -101,7 +103,6 @@ def read_draw(label, folder):
             raise RecordError(f"{label}: window {number} has no marker database")
     return {
         "label": label,
-        "name": report.get("name"),
         "status": check.get("status"),
         "violations": figures["drc_violations"]["value"],
         "stock": figures["drc_stock_markers"]["value"],
@@ -160,7 +161,6 @@ class Grid:
         return db.Box(round(left / dbu), round(bottom / dbu), round(right / dbu), round(top / dbu))
 
 
-
 def place_windows(grid, draw):
     placed = {}
     for number, path in draw["windows"].items():
@@ -204,7 +204,7 @@ def write_record(title, draws, grid, placed, out):
         f"The die's {total} windows form {grid.columns} columns of {grid.width / grid.columns:.3f} um",
         f"and {grid.rows} rows of {grid.height / grid.rows:.3f} um, numbered from the lower left,",
         "row by row. Each window was placed on the square whose local-interconnect shapes it holds.",
-        f"{sum(1 for index in with_layout)} windows hold layout; the others lie wholly in the notch.",
+        f"{len(with_layout)} windows hold layout; the others lie wholly in the notch.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

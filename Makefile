@@ -66,9 +66,9 @@ ci-kit:
 
 # small layout pictures for the documents
 .PHONY: picture
-picture: doc/images/teq_$(KIT).png
+picture: doc/images/teq_$(KIT)$(REV_SUFFIX).png
 
-doc/images/teq_$(KIT).png: $(KIT_BUILD)/layout/final_floorplan.png
+doc/images/teq_$(KIT)$(REV_SUFFIX).png: $(KIT_BUILD)/layout/final_floorplan.png
 	@mkdir -p $(@D)
 	cp $< $@
 

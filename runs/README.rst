@@ -218,6 +218,28 @@ standard-cell area without fill.
      - 0 judged; 84 of 84 windows with layout reached
      -
      - drc_windows_r1, revision_1
+   * - release 1.1, first attempt, clean checkout with --release
+     - both, four levels
+     - b0e68ad
+     - base levels SIGNOFF PASS; teq_asap7_r1 SIGNOFF FAIL on the record check alone (no row in signoff.csv), then stopped
+     - as below
+     - 0
+     - as below
+     - as first sign-off
+     - 0
+     - as below
+     - release_1_1
+   * - CI, four function runs one after another
+     - both
+     - 541c9f4
+     - .ci/run on a clean clone with an empty home folder, passed in 16 min 58 s of its 20; the runs went side by side at d9d48d5 (7 min 43 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_1
    * - release 1.1, clean checkout with --release
      - both, four levels
      - 6f151e4

@@ -175,8 +175,13 @@ DRC windows
 
 Sign-off's ASAP7 DRC ran the deck on 36 of the die's 88 windows in each
 level's run. Further draws with seeds, each with its own folder, were made on
-the same layouts (built at b0e68ad, identical to those of the release run)
-by ``make drc-windows`` and ``make drc-windows REV=r1``: twelve draws on
+the same layouts, built at b0e68ad: their DEFs equal those of the release
+run, and their GDS files differ from its only in the time stamps of the
+library and structure headers. The draws ran as a loop of the same
+``signoff run ... --only drc --seed N --out`` commands that ``make
+drc-windows`` runs, started before the target was written; the records were
+then written, and after 1d847dc written again byte for byte, by ``make
+drc-windows`` and ``make drc-windows REV=r1`` from those draws. Twelve draws on
 release 1.0 and nine on revision 1 reached every one of the 84 windows that
 hold layout, and no draw found a marker in a rule that stock blocks do not
 break. Windows 0 and 1, wholly in the notch, were reached by no draw. The

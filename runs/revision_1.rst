@@ -132,8 +132,8 @@ DRC windows
 The new cells lie, by the lower-left corner of each, in windows 52 (2 cells),
 61 (2), 67, 74 (3), 75, 81, 82 (3) and 83 (4), counted from the DEFs of both
 revisions at commit b0e68ad. Nine draws of sign-off's ASAP7 DRC on the
-revision's GDS (default and seeds 1 to 8, ``make drc-windows REV=r1`` at
-commit 757329f) reached every window that holds layout, each of the new
+revision's GDS (default and seeds 1 to 8, the commands of ``make drc-windows
+REV=r1``, recorded at commit 757329f) reached every window that holds layout, each of the new
 cells' windows at least twice (61 by seeds 7 and 8), and none found a
 marker in a rule that stock blocks do not break. Windows 0 and 1 lie wholly
 in the notch and were not reached.

@@ -45,7 +45,8 @@ include $(sort $(wildcard tools/*.mk))
 # checks of every landing: rtl and bench of the four levels, then each kit
 # through global placement. Each function run keeps about four cores busy,
 # so the four run side by side, and so do the two kits; each one's output is
-# printed whole when it ends.
+# printed whole when it ends. Revision 1 is not placed in CI, so its early
+# sign-off reads the synthesized netlist of the patched RTL and judges no taps.
 CI_LEVELS := asap7 ihp asap7_r1 ihp_r1
 .PHONY: ci ci-kit $(addprefix ci-function-,$(CI_LEVELS)) ci-kit-asap7 ci-kit-ihp
 ci: eco-source
@@ -62,6 +63,8 @@ ci-kit:
 	$(MAKE) synth floorplan place
 	$(MAKE) equiv-placed
 	signoff run signoff/teq_$(KIT).toml --early $(KIT_BUILD)/layout/place.def --out $(CI_DIR)/$(KIT)/early
+	$(MAKE) REV=r1 synth
+	signoff run signoff/teq_$(KIT)_r1.toml --early $(RELEASE_BUILD)/r1/synth/teq.v --out $(CI_DIR)/$(KIT)_r1/early
 	$(MAKE) check-floorplan check-floorplan-cases check-flow check-flow-cases
 
 # small layout pictures for the documents

@@ -107,6 +107,33 @@ closure-cases:
 		> $(CLOSURE_CASE_DIR)/result.txt 2>&1; \
 		bash tests/reject.sh tests/cases/closure_hold_truncated.py $$? $(CLOSURE_CASE_DIR)/result.txt '^closure_record: error:'
 
+# Hold endpoints of the routed layout by class at the fast corner, before
+# the eco stage, and the cells that the stage spent on each class
+HOLD_CLASS_LAYOUT ?= $(KIT_BUILD)/layout
+HOLD_CLASS_DIR = $(HOLD_CLASS_LAYOUT)/hold_classes
+HOLD_CLASS_TARGET = $(if $(filter asap7,$(KIT)),20,0.1)
+HOLD_CLASS_SLACK = $(if $(filter asap7,$(KIT)),30,0.15)
+HOLD_CLASS_CORNER = $(if $(filter asap7,$(KIT)),FF,fast_1p32V_m40C)
+.PHONY: hold-classes
+hold-classes:
+	@rm -rf $(HOLD_CLASS_DIR) && mkdir -p $(HOLD_CLASS_DIR)
+	@for mode in func shift; do \
+		KIT=$(KIT) THREADS=1 CORNER=$(HOLD_CLASS_CORNER) MODE=$$mode SLACK_MAX=$(HOLD_CLASS_SLACK) \
+			DEF=$(abspath $(HOLD_CLASS_LAYOUT))/eco_route.def SPEF=$(abspath $(HOLD_CLASS_LAYOUT))/eco_route_fast.spef \
+			OUT=$(abspath $(HOLD_CLASS_DIR))/paths_$$mode.tsv \
+			openroad -no_splash -threads 1 -exit runs/hold_classes.tcl > $(HOLD_CLASS_DIR)/paths_$$mode.log 2>&1 & \
+		jobs="$$jobs $$!"; \
+	done; \
+	for stage in route eco; do \
+		KIT=$(KIT) THREADS=1 DEF=$(abspath $(HOLD_CLASS_LAYOUT))/eco_$$stage.def OUT=$(abspath $(HOLD_CLASS_DIR))/cells_$$stage.tsv \
+			openroad -no_splash -threads 1 -exit runs/hold_classes.tcl > $(HOLD_CLASS_DIR)/cells_$$stage.log 2>&1 & \
+		jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h '^hold_classes' $(HOLD_CLASS_DIR)/*.log; exit $$status
+	python3 runs/hold_classes.py $(KIT) $(HOLD_CLASS_DIR) $(HOLD_CLASS_TARGET) > $(HOLD_CLASS_DIR)/table.rst
+	@tail -1 $(HOLD_CLASS_DIR)/table.rst
+
 # Insertion delay, skew and port-register skew of both clocks at every
 # corner, from the macro's own timing. Bad tables in the kit's time unit
 # carry the kit in their name.

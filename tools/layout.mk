@@ -16,7 +16,7 @@ LAYOUT_COMMON := flow/setup.tcl flow/$(KIT).tcl flow/reports.tcl $(LAYOUT_SDC) c
 
 layout_inputs.floorplan := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/regions.tcl
 layout_inputs.place := $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
-layout_inputs.cts := $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb flow/cts.tcl
+layout_inputs.cts := $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb flow/cts.tcl flow/scan.tcl
 layout_inputs.route := $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb flow/route.tcl
 layout_inputs.eco := $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_timing.tcl \
 	handoff/extract.tcl handoff/setup.tcl

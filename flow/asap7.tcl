@@ -67,7 +67,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_cluster_size 24
 set clock_max_skew 60
-set hold_margin 10
+# Hold repair on estimates aims 2 ps above the hold uncertainty: 1 ps that
+# internal paths need at the eco stage and 1 ps for the estimates, which
+# sign-off's extraction read within 1 ps. The eco stage repairs the rest.
+set hold_margin 2
+# hold repair alone may use the kit's hold cells, the cheapest delay per area
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_cell HB1xp67_ASAP7_75t_R
 
 # power grid
 set rail_layers {M1 M2}
@@ -103,6 +109,9 @@ set scan_enable_pin SE
 set scan_out_pin QN
 set clock_pins {CLK}
 set clock_gate_out GCLK
+# a change of clock leaf in a chain costs as much as a hop of 3 um, about
+# a leaf cluster's width
+set leaf_penalty 3
 
 # routing
 set routing_adjustments {M2-M6 0.25}
@@ -118,16 +127,22 @@ foreach vt {R L SL} {
 }
 
 # eco
-# Hold at the fast corner is raised to 20 ps, twice the hold uncertainty, so
-# that a chip whose clock balancing or extraction differs from the macro's by
-# a few ps still meets it. The shortest paths are scan connections and bus
-# inputs. The repair aims 2 ps higher for the wires that the router then
-# changes, and a buffer that mends what it leaves goes only where setup has
-# 0.1 ns to spare.
+# Paths from the ports keep 20 ps of hold at the fast corner beyond the hold
+# uncertainty. The chip balances each instance to the insertion delay of the
+# views, which agree with the macro within 5%, 7 ps of the 135 ps at FF, so
+# 20 ps covers that and keeps the port margins that the chip was given.
+# Internal paths are launched and captured by the macro's own tree, which
+# the chip moves as a whole, so they need only the hold uncertainty that the
+# constraints apply, plus 1 ps for this stage's timing, which equals
+# sign-off's within 0.1 ps. Each repair aims 2 ps higher for the wires that
+# the router then changes, and a buffer that mends what it leaves goes only
+# where setup has 0.1 ns to spare.
 set eco_corner(slow) SS
 set eco_corner(fast) FF
 set eco_hold_target 20
 set eco_hold_margin 22
+set eco_internal_hold_target 1
+set eco_internal_hold_margin 3
 set eco_setup_floor 100
 
 # picture

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
 source $flow_dir/reports.tcl
 load_stage place
 
@@ -9,6 +10,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 adopt_new_cells
 detailed_placement
+scan_reorder
 
 # port budgets count from the tree's mean arrival, so the constraints are
 # read again once it stands
@@ -20,7 +22,8 @@ report_clock_latency
 
 # limits, then setup and hold
 repair_limits placement
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+repair_hold $hold_margin
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement

@@ -52,7 +52,7 @@ proc time_layout {tag def} {
         foreach corner {slow fast} {
             lappend runs $mode $corner [start_session $::flow_dir/eco_timing.tcl timing_${tag}_${mode}_$corner \
                 [dict create CORNER $::eco_corner($corner) DEF $def SPEF $::results/eco_${tag}_$corner.spef \
-                    MODE $mode HOLD_TARGET $::eco_hold_target]]
+                    MODE $mode HOLD_TARGET $::eco_internal_hold_target PORT_HOLD_TARGET $::eco_hold_target]]
         }
     }
     set ::violations 0
@@ -62,10 +62,13 @@ proc time_layout {tag def} {
         set result [regexp -inline -line {^eco_timing: .*violations (\d+) under_target (\d+)$} [exec cat $log]]
         if {$result eq ""} { fail "eco: no timing result in $log" }
         lassign $result line violations short
-        puts "eco $tag $mode $corner: [string range $line 12 end]"
+        if {![regexp -line {^eco_timing: ports under_target (\d+)$} [exec cat $log] -> ports]} {
+            fail "eco: no port result in $log"
+        }
+        puts "eco $tag $mode $corner: [string range $line 12 end] ports_under_target $ports"
         incr ::violations $violations
         if {$corner eq "fast"} {
-            set ::under_target [expr {max($::under_target, $short)}]
+            set ::under_target [expr {max($::under_target, $short + $ports)}]
         }
     }
 }
@@ -108,19 +111,26 @@ foreach corner {slow fast} {
 }
 global_route -start_incremental
 repair_limits
-repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_pin_swap
+repair_timing -setup -skip_pin_swap
+repair_hold $eco_internal_hold_margin -skip_pin_swap
 
-# The repair leaves a few endpoints under the margin. Each gets a buffer of
-# its own ahead of the pin, placed at the register, where setup has room
-# for it both at the pin and at the driver, whose other loads the buffer
-# would slow.
+# Paths from the ports, and a few endpoints that the repair leaves under the
+# margin, get a buffer of their own ahead of the pin, placed at the
+# register, where setup has room for it both at the pin and at the driver,
+# whose other loads the buffer would slow.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set setup_floor [sta::time_ui_sta $eco_setup_floor]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set mended 0
-    foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
-            -endpoint_path_count 1] {
-        set pin [$end pin]
+    set pins [dict create]
+    foreach end [concat \
+            [find_timing_paths -path_delay min -slack_max $eco_internal_hold_margin -group_path_count 1000 \
+                -endpoint_path_count 1] \
+            [find_timing_paths -path_delay min -from [all_inputs] -slack_max $eco_hold_margin \
+                -group_path_count 1000 -endpoint_path_count 1]] {
+        dict set pins [get_full_name [$end pin]] [$end pin]
+    }
+    foreach pin [dict values $pins] {
         set through [concat [list $pin] [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
             -filter "direction == output"]]
         set setup [find_timing_paths -path_delay max -through $through -group_path_count 1]
@@ -130,7 +140,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         set load [sta::sta_to_db_inst [$pin instance]]
         set location [lmap value [$load getLocation] {expr {double($value) / $dbu}}]
-        insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location -buffer_name eco_hold \
+        insert_buffer -buffer_cell $hold_buffer_cell -load_pins $pin -location $location -buffer_name eco_hold \
             -net_name eco_hold
         incr mended
     }

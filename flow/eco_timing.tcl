@@ -30,6 +30,14 @@ proc count_violated {command} {
 set short [count_lines [list report_checks -path_delay min -slack_max $target -group_path_count 100000 \
     -endpoint_path_count 1 -format end -digits 4] {\((MET|VIOLATED)\)$}]
 
+# paths from the ports may have a target of their own
+if {[info exists ::env(PORT_HOLD_TARGET)]} {
+    set short_ports [count_lines [list report_checks -path_delay min -from [all_inputs] \
+        -slack_max $::env(PORT_HOLD_TARGET) -group_path_count 100000 -endpoint_path_count 1 -format end -digits 4] \
+        {\((MET|VIOLATED)\)$}]
+    puts "eco_timing: ports under_target $short_ports"
+}
+
 set setup [worst max]
 set hold [worst min]
 set slew [count_violated {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}]
@@ -38,5 +46,6 @@ set fanout [count_violated {report_check_types -max_fanout -violators -max_count
 set violations [expr {$slew + $capacitance + $fanout + ($setup < 0) + ($hold < 0)}]
 report_checks -path_delay min -group_path_count 3 -format end -digits 4
 report_checks -path_delay max -group_path_count 3 -format end -digits 4
+report_checks -path_delay min -from [all_inputs] -group_path_count 3 -format end -digits 4
 puts [format "eco_timing: setup %s hold %s slew %d capacitance %d fanout %d violations %d under_target %d" \
     $setup $hold $slew $capacitance $fanout $violations $short]

@@ -60,7 +60,13 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_skew 0.35
-set hold_margin 0.05
+# Hold repair on estimates aims 0.02 ns above the hold uncertainty, as the
+# estimates read up to 17 ps more than sign-off's extraction. The eco stage
+# repairs the rest.
+set hold_margin 0.02
+# the kit's delay cells serve every repair
+set hold_cells {}
+set hold_buffer_cell sg13g2_dlygate4sd1_1
 
 # power grid
 set rail_layers {Metal1}
@@ -91,6 +97,9 @@ set scan_enable_pin SCE
 set scan_out_pin Q
 set clock_pins {CLK}
 set clock_gate_out GCLK
+# a change of clock leaf in a chain costs as much as a hop of 40 um, about
+# a leaf cluster's width
+set leaf_penalty 40
 
 # routing
 # Metal2 gives up most of its tracks to the cells' pins
@@ -101,15 +110,22 @@ set top_layer Metal5
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # eco
-# Hold at the fast corner is raised to 0.1 ns, twice the hold uncertainty,
-# so that a chip whose clock balancing or extraction differs from the
-# macro's still meets it. The shortest paths are scan and bus inputs. The
-# repair aims 10 ps higher for the wires that the router then changes, and a
-# buffer that mends what it leaves goes only where setup has 0.6 ns to spare.
+# Paths from the ports keep 0.1 ns of hold at the fast corner beyond the
+# hold uncertainty. The chip balances each instance to the insertion delay
+# of the views, which agree with the macro within 5%, 36 ps of the 0.71 ns
+# at the fast corner, so 0.1 ns covers that and keeps the port margins that
+# the chip was given. Internal paths are launched and captured by the
+# macro's own tree, which the chip moves as a whole, so they need only the
+# hold uncertainty that the constraints apply, plus 1 ps for this stage's
+# timing, which equals sign-off's within 0.1 ps. Each repair aims 10 ps
+# higher for the wires that the router then changes, and a buffer that
+# mends what it leaves goes only where setup has 0.6 ns to spare.
 set eco_corner(slow) slow_1p08V_125C
 set eco_corner(fast) fast_1p32V_m40C
 set eco_hold_target 0.1
 set eco_hold_margin 0.11
+set eco_internal_hold_target 0.001
+set eco_internal_hold_margin 0.011
 set eco_setup_floor 0.6
 
 # picture

@@ -14,8 +14,10 @@ foreach port {scan_en scan_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# timing-driven placement
-global_placement -timing_driven -incremental -density $place_density
+# Timing-driven placement buffers and sizes on the estimates of a half-spread
+# placement. Its changes are dropped, since the repairs that follow add
+# those the final placement needs, and kept they cost 44 um2 on ASAP7.
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
 # design repair
 estimate_parasitics -placement

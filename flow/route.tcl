@@ -14,7 +14,8 @@ global_route -congestion_report_file $results/congestion.rpt
 # repair on global routes
 estimate_parasitics -global_routing
 repair_limits global_routing
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+repair_hold $hold_margin
 adopt_new_cells
 detailed_placement
 check_placement -verbose

@@ -230,3 +230,211 @@ proc scan_stitch {} {
         incr index
     }
 }
+
+# Once the clock tree stands, the flops between the two ends of each chain
+# are ordered again, so that most scan connections stay under one leaf
+# buffer. One between two leaves loses the derate of both clock paths below
+# their common buffer, so on ASAP7 the worst of them held 6 ps less at the
+# fast corner than the worst inside a leaf. Each chain keeps its flops and
+# its ends, and keeps its old order where the new one would need more wire.
+proc clock_leaf {inst} {
+    global clock_pins
+    set net [[$inst findITerm [lindex $clock_pins 0]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
+}
+
+proc is_repeater {inst} {
+    set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+    if {$cell eq ""} { return "" }
+    if {[get_property $cell is_inverter]} { return inverter }
+    if {[get_property $cell is_buffer]} { return buffer }
+    return ""
+}
+
+# buffers and inverters left without loads once a scan input has moved
+proc remove_dead_repeaters {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        set driver [$iterm getInst]
+    }
+    if {$driver eq "" || [is_repeater $driver] eq ""} return
+    set inputs {}
+    foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_repeaters $input
+    }
+}
+
+# The repair of the placement may drive a scan input through buffers or a
+# pair of inverters, so a chain is followed through them.
+proc scan_load {net} {
+    global scan_data_pin scan_map
+    set scan_masters [dict values $scan_map]
+    set nets [list $net 0]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next_nets {}
+        foreach {net inverted} $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq $scan_data_pin && [[$inst getMaster] getName] in $scan_masters} {
+                    if {$inverted} { error "scan: [$inst getName] takes its scan input inverted" }
+                    return $inst
+                }
+                set kind [is_repeater $inst]
+                if {$kind eq ""} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next_nets [$output getNet] [expr {$inverted ^ ($kind eq "inverter")}]
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return ""
+}
+
+proc chain_flops {index} {
+    global scan_out_pin
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    # the port buffer stands between the port and the first flop
+    set first [scan_load $net]
+    if {$first eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set first [scan_load [$output getNet]]
+                }
+            }
+        }
+    }
+    if {$first eq ""} { error "scan: chain $index has no first flop" }
+    set chain [list $first]
+    while 1 {
+        set net [[[lindex $chain end] findITerm $scan_out_pin] getNet]
+        if {$net eq "NULL"} break
+        set next [scan_load $net]
+        if {$next eq ""} break
+        lappend chain $next
+    }
+    return $chain
+}
+
+proc hop_length {chain} {
+    set length 0
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        lassign [$from getLocation] x0 y0
+        lassign [$to getLocation] x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+proc leaf_changes {chain} {
+    set changes 0
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        if {[clock_leaf $from] ne [clock_leaf $to]} { incr changes }
+    }
+    return $changes
+}
+
+# Each next flop is the nearest, where a change of leaf counts as a hop of
+# leaf_penalty more.
+proc order_by_leaf {chain} {
+    global sync_first_stage leaf_penalty
+    # a synchronizer's second stage stays behind its first
+    set units {}
+    set skip 0
+    foreach inst $chain {
+        if {$skip} { set skip 0; continue }
+        if {[string match $sync_first_stage [plain_name $inst]]} {
+            set position [lsearch -exact $chain $inst]
+            lappend units [list $inst [lindex $chain [expr {$position + 1}]]]
+            set skip 1
+        } else {
+            lappend units [list $inst]
+        }
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set penalty [expr {$leaf_penalty * $dbu}]
+    set rest {}
+    foreach unit [lrange $units 1 end-1] {
+        lassign [[lindex $unit 0] getLocation] x y
+        lappend rest [list $unit $x $y [clock_leaf [lindex $unit 0]] [clock_leaf [lindex $unit end]]]
+    }
+    set ordered [list [lindex $units 0]]
+    lassign [[lindex $units 0 end] getLocation] x0 y0
+    set leaf0 [clock_leaf [lindex $units 0 end]]
+    while {[llength $rest]} {
+        set best 0
+        set best_cost ""
+        set position 0
+        foreach entry $rest {
+            lassign $entry unit x y leaf
+            set cost [expr {abs($x - $x0) + abs($y - $y0) + ($leaf eq $leaf0 ? 0 : $penalty)}]
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best $position
+                set best_cost $cost
+            }
+            incr position
+        }
+        lassign [lindex $rest $best] unit x0 y0 - leaf0
+        lappend ordered $unit
+        set rest [lreplace $rest $best $best]
+    }
+    lappend ordered [lindex $units end]
+    return [concat {*}$ordered]
+}
+
+proc scan_reorder {} {
+    global scan_data_pin scan_chains_clk scan_chains_hclk
+    set before_length 0
+    set after_length 0
+    set before_changes 0
+    set after_changes 0
+    for {set index 0} {$index < $scan_chains_clk + $scan_chains_hclk} {incr index} {
+        set chain [chain_flops $index]
+        set ordered [order_by_leaf $chain]
+        if {[lsort $ordered] ne [lsort $chain]} { error "scan: chain $index lost flops in its new order" }
+        set length [hop_length $chain]
+        set changes [leaf_changes $chain]
+        incr before_length $length
+        incr before_changes $changes
+        if {[hop_length $ordered] > $length} {
+            puts "scan: chain $index keeps its order, as the new one needs more wire"
+            set ordered $chain
+        }
+        set old_nets {}
+        foreach from [lrange $ordered 0 end-1] to [lrange $ordered 1 end] {
+            set data [$to findITerm $scan_data_pin]
+            set old [$data getNet]
+            set new [scan_out_net $from]
+            if {$old eq $new} continue
+            $data disconnect
+            $data connect $new
+            lappend old_nets [$old getName]
+        }
+        foreach name [lsort -unique $old_nets] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL"} { remove_dead_repeaters $net }
+        }
+        if {[chain_flops $index] ne $ordered} { error "scan: chain $index does not follow its new order" }
+        incr after_length [hop_length $ordered]
+        incr after_changes [leaf_changes $ordered]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    puts [format "scan: reordered by clock leaf, %d to %d leaf changes, %.1f to %.1f um of hops" \
+        $before_changes $after_changes [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}]]
+}

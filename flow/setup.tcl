@@ -40,6 +40,17 @@ proc repair_limits {{wires ""}} {
     }
 }
 
+# The kit's hold cells are kept from every other repair.
+proc repair_hold {margin args} {
+    if {[llength $::hold_cells]} {
+        unset_dont_use $::hold_cells
+    }
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {[llength $::hold_cells]} {
+        set_dont_use $::hold_cells
+    }
+}
+
 proc load_stage {name} {
     read_db $::results/$name.odb
     read_constraints

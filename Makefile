@@ -254,6 +254,7 @@ PYTHON_KLAYOUT := $(or $(PYTHON_EXE),python3)
 # then fails on; a draw without a report fails here.
 $(DRC_PREFIX)_%/report.json: $(DRC_GDS)
 	@test "$(KIT)" = asap7 || { echo "drc-windows: ASAP7 only"; exit 1; }
+	@mkdir -p $(dir $(@D))
 	signoff run signoff/$(DRC_LEVEL).toml --only drc $(if $(filter default,$*),,--seed $(*:seed%=%)) --out $(@D) \
 		> $(@D).log 2>&1; test -s $@ || { tail -5 $(@D).log; exit 1; }
 

@@ -506,12 +506,56 @@ the gate is open in shift. Insertion delay is at most 350 ps (ASAP7) and
 every instance to one figure. ``hclk`` has its own small tree in the north
 strip.
 
+Hold margins
+------------
+
+Sign-off applies a hold uncertainty of 10 ps on ASAP7 and 0.05 ns on IHP to
+every path. The eco stage, which times the routed layout as sign-off does,
+holds each class of path to a margin beyond that uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ASAP7
+     - IHP SG13G2
+     - Reason
+   * - paths from input ports, ``scan_in`` included
+     - 20 ps
+     - 0.1 ns
+     - the chip's clock balancing
+   * - internal paths (scan connections, register to register, reset
+       synchronizers)
+     - 1 ps
+     - 0.001 ns
+     - the eco stage's timing against sign-off's
+
+The chip balances each instance to the clock insertion delay of its views,
+which agree with the macro's own timing within 5% (integration notes, Views),
+so at the fast corner the macro's clock may arrive 7 ps (ASAP7, of 135 ps) or
+36 ps (IHP, of 0.71 ns) later than the chip assumes. A path from a port loses
+that much. The margins of 20 ps and 0.1 ns cover it and keep the input hold
+margins that the integration notes give. An internal path is launched and
+captured by the macro's own tree, which the chip delays as a whole, so it
+needs only the uncertainty that sign-off applies and the difference between
+the eco stage's timing and sign-off's, which was at most 0.1 ps on both kits.
+The repairs before routing work on estimates and aim 2 ps (ASAP7) and 0.02 ns
+(IHP) above the uncertainty, since the estimates differed from sign-off's
+extraction by up to 1 ps and 17 ps. Hold repair may use the ASAP7 hold cells
+``HB1xp67`` to ``HB4xp67``, which give the most delay per area, and no other
+repair may.
+
 Scan
 ----
 
 The design has full scan with eight chains, seven on ``clk`` and one on
 ``hclk``, stitched by location after placement. No chain mixes clocks or ends
-on the first stage of a synchronizer. In ``shift`` mode (``scan_en`` = 1,
+on the first stage of a synchronizer. Once the clock tree is built, each chain
+keeps its flops and its two ends and is ordered again, each next flop being
+the nearest one with a change of leaf buffer counted as a hop of 3 um (40 um
+on IHP). A scan connection inside one leaf keeps its hold slack, while one
+between two leaves loses the derate of both clock paths below their common
+buffer. The new order may not need more wire than the old one. In ``shift`` mode (``scan_en`` = 1,
 ``scan_mode`` = 1) both clocks run at the shift rate, the clock gate is open
 and the compute reset synchronizer is bypassed. In ``func`` mode both scan
 inputs are 0. The RTL declares the scan ports, ties ``scan_out`` low and uses
@@ -764,6 +808,9 @@ nets that the flop joins, the reset copy that its next state reads, and on
 IHP the tie of the flop's reset pin. That is 38 nets on each kit. Detailed routing may route again a neighbour of a new wire, for
 which one net for each new cell is allowed. These figures are the revision's
 goals: 17 and 16 cells added, none removed, resized or moved, and at most 55
-and 54 nets routed again. A touched endpoint under the hold target of the
-eco stage would get a hold buffer of its own, which the goals do not allow
+and 54 nets routed again. On the layout of release 1.2 the ECO adds the same
+cells and routes exactly these 38 nets on each kit, so the goals stand. A
+touched endpoint under the eco stage's hold margin of the port paths (20 ps
+and 0.1 ns, the stricter one, which the revision applies to every touched
+endpoint) would get a hold buffer of its own, which the goals do not allow
 for, so it would show as a missed goal.

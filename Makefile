@@ -96,9 +96,13 @@ signoff-asap7-r1 signoff-ihp-r1: signoff-%-r1: eco-source
 # closure record of a level from its last sign-off, renewed by hand like the views
 SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)$(REV_SUFFIX)
 CLOSURE_CASE_DIR = $(CHECKS_DIR)/closure
-.PHONY: closure closure-cases
+.PHONY: closure closure-cases record-figures
 closure:
 	python3 runs/closure_record.py $(SIGNOFF_DIR) runs/closure_$(KIT)$(REV_SUFFIX).rst
+
+# the level's rows of the runs table from its last sign-off, renewed by hand
+record-figures:
+	python3 runs/record_figures.py $(SIGNOFF_DIR)/report.json runs/signoff.csv
 
 closure-cases:
 	@rm -rf $(CLOSURE_CASE_DIR) && mkdir -p $(CLOSURE_CASE_DIR)

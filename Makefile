@@ -112,9 +112,11 @@ closure-cases:
 		bash tests/reject.sh tests/cases/closure_hold_truncated.py $$? $(CLOSURE_CASE_DIR)/result.txt '^closure_record: error:'
 
 # Hold endpoints of the routed layout by class at the fast corner, before
-# the eco stage, and the cells that the stage spent on each class
+# the eco stage (or after it, with HOLD_CLASS_STAGE=eco), and the cells that
+# the stage spent on each class
 HOLD_CLASS_LAYOUT ?= $(KIT_BUILD)/layout
-HOLD_CLASS_DIR = $(HOLD_CLASS_LAYOUT)/hold_classes
+HOLD_CLASS_STAGE ?= route
+HOLD_CLASS_DIR = $(HOLD_CLASS_LAYOUT)/hold_classes$(if $(filter-out route,$(HOLD_CLASS_STAGE)),_$(HOLD_CLASS_STAGE))
 HOLD_CLASS_TARGET = $(if $(filter asap7,$(KIT)),20,0.1)
 HOLD_CLASS_SLACK = $(if $(filter asap7,$(KIT)),30,0.15)
 HOLD_CLASS_CORNER = $(if $(filter asap7,$(KIT)),FF,fast_1p32V_m40C)
@@ -123,7 +125,8 @@ hold-classes:
 	@rm -rf $(HOLD_CLASS_DIR) && mkdir -p $(HOLD_CLASS_DIR)
 	@for mode in func shift; do \
 		KIT=$(KIT) THREADS=1 CORNER=$(HOLD_CLASS_CORNER) MODE=$$mode SLACK_MAX=$(HOLD_CLASS_SLACK) \
-			DEF=$(abspath $(HOLD_CLASS_LAYOUT))/eco_route.def SPEF=$(abspath $(HOLD_CLASS_LAYOUT))/eco_route_fast.spef \
+			DEF=$(abspath $(HOLD_CLASS_LAYOUT))/eco_$(HOLD_CLASS_STAGE).def \
+			SPEF=$(abspath $(HOLD_CLASS_LAYOUT))/eco_$(HOLD_CLASS_STAGE)_fast.spef \
 			OUT=$(abspath $(HOLD_CLASS_DIR))/paths_$$mode.tsv \
 			openroad -no_splash -threads 1 -exit runs/hold_classes.tcl > $(HOLD_CLASS_DIR)/paths_$$mode.log 2>&1 & \
 		jobs="$$jobs $$!"; \

@@ -57,8 +57,10 @@ Package
 ``make deliver KIT=asap7`` (or ``ihp``) routes the layout of the checkout if
 it is not built yet and gathers the package of that kit in
 ``build/KIT/deliver``. The package of a release is the one written at the
-release commit, which the first line of its manifest names. Release 1.0 is
-commit 2566b9b (runs record Release 1.0). CORNER stands for
+release commit, which the first line of its manifest names. Release 1.2
+(runs record Release 1.2) replaces the layouts of releases 1.0 and 1.1, whose
+packages are rebuilt from their own commits, 2566b9b and 6f151e4. CORNER
+stands for
 SS, TT and FF on ASAP7 and for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` on IHP.
 
@@ -93,6 +95,37 @@ SS, TT and FF on ASAP7 and for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
    * - ``manifest.tsv``
      - size and SHA-256 of every other file, and the commit
      - ``make deliver``
+
+Release 1.2 package
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 routes both revisions again from the same RTL, constraints and
+floorplan, with less hold repair inside the macro (specification, Hold
+margins). For the chip it differs from release 1.1 as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - ``teq_KIT.gds``, netlists, ``teq_CORNER.spef``
+     - placed and routed again; cell area 3,938 against 4,113 um2 on ASAP7
+       and 647,730 against 649,735 um2 on IHP (sign-off's count)
+   * - ``teq_KIT.lef``
+     - the same size, L outline, pin shapes, layers and order; the pins'
+       antenna figures and the obstructions follow the new wires
+   * - ``teq_KIT_CORNER.lib``
+     - written again and held to the new layout at every corner; committed
+       in ``views/`` and ``views/r1/``
+   * - power in the workload, typical corner
+     - 11.56 against 11.99 mW on ASAP7, 56.60 against 57.28 mW on IHP
+   * - scan
+     - the same flip-flops in each chain and the same chain lengths; the
+       order inside each chain changed, so test patterns must be generated
+       from the delivered netlist of this release
+   * - hold at the input ports
+     - paths from the inputs keep the margins of release 1.1 (Hold margin at
+       the ports)
 
 Revision 1 package
 ~~~~~~~~~~~~~~~~~~
@@ -141,7 +174,7 @@ tree's mean arrival at the registers, which they ask the timer for through a
 procedure of the sign-off installation. The standalone files state the same
 budgets as plain numbers from the clock's edge at its port, so that any timer
 that reads SDC can use them. The mean arrival differs between corners
-(``clk`` arrives at 216 ps at SS and at 135 ps at FF on ASAP7), so each corner
+(``clk`` arrives at 214 ps at SS and at 135 ps at FF on ASAP7), so each corner
 has a file of its own, and a file holds only at its corner. Each file gives
 the clocks, uncertainty, derates, case analysis, driving cell, load, every
 input and output delay, and the clock-domain exceptions, each with its
@@ -197,11 +230,11 @@ latest 35% of the ``clk`` period after it, and at the earliest the input hold
 margin given under Package before it.
 
 The flat timing run of two abutted instances (``make flat-two``) times the
-seam at the slow and fast corners. After the sign-off of bba73e3 the worst
-path across the seam had +460 ps of setup slack at SS and +113 ps of hold
-slack at FF on ASAP7, and +2.57 ns and +0.51 ns on IHP. Inside the row, the
-worst hold slack at the fast corner is +15.4 ps on ASAP7, as in one instance,
-and +0.118 ns on IHP.
+seam at the slow and fast corners. On the layout of release 1.2 the worst
+path across the seam has +470 ps of setup slack at SS and +122 ps of hold
+slack at FF on ASAP7, and +2.79 ns and +0.54 ns on IHP. Inside the row, the
+worst hold slack at the fast corner is +10.2 ps on ASAP7, as in one instance,
+and +0.074 ns on IHP.
 
 Clocks
 ------
@@ -209,7 +242,7 @@ Clocks
 ``clk`` and ``hclk`` enter at the north edge and are asynchronous to each
 other. The chip balances every instance to one insertion delay. The figures
 below are those of the routed macro, at the clock pin, as sign-off measured
-them in the first whole sign-off (see the runs records).
+them on the layout of release 1.2 (runs record Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -219,16 +252,16 @@ them in the first whole sign-off (see the runs records).
      - IHP slow / typical / fast
      - Limit
    * - ``clk`` insertion delay
-     - 216 / 164 / 135 ps
-     - 1.66 / 1.05 / 0.71 ns
+     - 214 / 163 / 135 ps
+     - 1.59 / 1.01 / 0.68 ns
      - 350 ps / 2.7 ns
    * - ``hclk`` insertion delay
      - 63 / 47 / 38 ps
-     - 0.48 / 0.30 / 0.20 ns
+     - 0.49 / 0.31 / 0.20 ns
      -
    * - skew at the registers
-     - 16 ps
-     - 0.17 ns
+     - 25 ps
+     - 0.22 ns
      - 80 ps / 0.5 ns
 
 Port budgets count from the mean clock arrival at the registers. Converter
@@ -260,17 +293,17 @@ grid must keep its own drop to each instance's supply pins within the rest.
      - ASAP7
      - IHP SG13G2
    * - power in the sustained workload (typical corner)
-     - 12.0 mW
-     - 57.3 mW
+     - 11.6 mW
+     - 56.6 mW
    * - static drop from the supply pins, worse rail
-     - 0.43%
-     - 0.22%
+     - 0.54%
+     - 0.20%
    * - share of the 2% budget per rail
-     - 22%
-     - 11%
+     - 27%
+     - 10%
    * - left to the chip's grid, per rail
-     - 1.57%
-     - 1.78%
+     - 1.46%
+     - 1.80%
    * - supply strap pitch
      - 5.4 um
      - 72.96 um

@@ -2,64 +2,64 @@ name,figure,value
 teq_asap7,bench_latency_cycles,6
 teq_asap7,bench_output_msps,2000
 teq_asap7,bench_update_cycles,10
-teq_asap7,cell_area_um2,4112.74
+teq_asap7,cell_area_um2,3937.99
 teq_asap7,core_area_um2,7263.64
 teq_asap7,die_area_um2,7452.83
 teq_asap7,excepted_endpoints,304
 teq_asap7,exceptions,27
-teq_asap7,hold_slack_ns,0.015382
+teq_asap7,hold_slack_ns,0.01022
 teq_asap7,max_delays_ns,13
 teq_asap7,period_ns,1
-teq_asap7,power_mw,11.9904
-teq_asap7,setup_slack_ns,0.053835
+teq_asap7,power_mw,11.5598
+teq_asap7,setup_slack_ns,0.045093
 teq_asap7,synth_cells,26636
 teq_asap7,timed_endpoints,13949
-teq_asap7,wire_length_um,145178
+teq_asap7,wire_length_um,134836
 teq_asap7_r1,bench_latency_cycles,6
 teq_asap7_r1,bench_output_msps,2000
 teq_asap7_r1,bench_update_cycles,10
-teq_asap7_r1,cell_area_um2,4114.39
+teq_asap7_r1,cell_area_um2,3939.63
 teq_asap7_r1,core_area_um2,7263.64
 teq_asap7_r1,die_area_um2,7452.83
 teq_asap7_r1,excepted_endpoints,304
 teq_asap7_r1,exceptions,27
-teq_asap7_r1,hold_slack_ns,0.015382
+teq_asap7_r1,hold_slack_ns,0.010212
 teq_asap7_r1,max_delays_ns,13
 teq_asap7_r1,period_ns,1
-teq_asap7_r1,power_mw,11.9947
-teq_asap7_r1,setup_slack_ns,0.05381
+teq_asap7_r1,power_mw,11.562
+teq_asap7_r1,setup_slack_ns,0.045092
 teq_asap7_r1,synth_cells,26518
 teq_asap7_r1,timed_endpoints,13953
-teq_asap7_r1,wire_length_um,145533
+teq_asap7_r1,wire_length_um,135088
 teq_ihp,bench_latency_cycles,6
 teq_ihp,bench_output_msps,332
 teq_ihp,bench_update_cycles,10
-teq_ihp,cell_area_um2,649735
+teq_ihp,cell_area_um2,647732
 teq_ihp,core_area_um2,1.18183e+06
 teq_ihp,die_area_um2,1.21597e+06
 teq_ihp,excepted_endpoints,304
 teq_ihp,exceptions,27
-teq_ihp,hold_slack_ns,0.111332
+teq_ihp,hold_slack_ns,0.074274
 teq_ihp,max_delays_ns,56.024
 teq_ihp,period_ns,6.024
-teq_ihp,power_mw,57.2842
-teq_ihp,setup_slack_ns,0.235244
+teq_ihp,power_mw,56.6
+teq_ihp,setup_slack_ns,0.485481
 teq_ihp,synth_cells,45944
 teq_ihp,timed_endpoints,13949
-teq_ihp,wire_length_um,2.33301e+06
+teq_ihp,wire_length_um,2.18245e+06
 teq_ihp_r1,bench_latency_cycles,6
 teq_ihp_r1,bench_output_msps,332
 teq_ihp_r1,bench_update_cycles,10
-teq_ihp_r1,cell_area_um2,649947
+teq_ihp_r1,cell_area_um2,647944
 teq_ihp_r1,core_area_um2,1.18183e+06
 teq_ihp_r1,die_area_um2,1.21597e+06
 teq_ihp_r1,excepted_endpoints,304
 teq_ihp_r1,exceptions,27
-teq_ihp_r1,hold_slack_ns,0.111559
+teq_ihp_r1,hold_slack_ns,0.074274
 teq_ihp_r1,max_delays_ns,56.024
 teq_ihp_r1,period_ns,6.024
-teq_ihp_r1,power_mw,57.303
-teq_ihp_r1,setup_slack_ns,0.193528
+teq_ihp_r1,power_mw,56.6137
+teq_ihp_r1,setup_slack_ns,0.483273
 teq_ihp_r1,synth_cells,45914
 teq_ihp_r1,timed_endpoints,13953
-teq_ihp_r1,wire_length_um,2.33678e+06
+teq_ihp_r1,wire_length_um,2.18532e+06

@@ -146,8 +146,9 @@ names. The two packages differ as follows.
    * - ``teq_KIT.gds``, ``teq_KIT.v``, ``teq_KIT_pg.v``
      - 17 new cells on ASAP7 and 16 on IHP, those of the specification's ECO
        plan of revision 1; every cell of release 1.0 keeps its master and
-       place, and only the nets whose pins changed are routed again (41 and
-       49 in sign-off's count, runs record Revision 1)
+       place, and only the nets whose pins changed are routed again (42 on
+       each kit in sign-off's count on the layout of release 1.2, 41 and 49
+       in release 1.1)
    * - ``teq_KIT.lef``
      - the same size, L outline, pins, pin layers and pin order; the
        obstructions follow the wires that were routed again

@@ -809,7 +809,9 @@ IHP the tie of the flop's reset pin. That is 38 nets on each kit. Detailed routi
 which one net for each new cell is allowed. These figures are the revision's
 goals: 17 and 16 cells added, none removed, resized or moved, and at most 55
 and 54 nets routed again. On the layout of release 1.2 the ECO adds the same
-cells and routes exactly these 38 nets on each kit, so the goals stand. A
+cells and routes these 38 nets again on each kit, and sign-off counts 42 on
+each, with the neighbours whose wires detailed routing changed, so the goals
+stand. A
 touched endpoint under the eco stage's hold margin of the port paths (20 ps
 and 0.1 ns, the stricter one, which the revision applies to every touched
 endpoint) would get a hold buffer of its own, which the goals do not allow

@@ -123,9 +123,12 @@ margins). For the chip it differs from release 1.1 as follows.
      - the same flip-flops in each chain and the same chain lengths; the
        order inside each chain changed, so test patterns must be generated
        from the delivered netlist of this release
-   * - hold at the input ports
-     - paths from the inputs keep the margins of release 1.1 (Hold margin at
-       the ports)
+   * - hold at the ports
+     - the input margin at the fast corner stays above the eco stage's 20 ps
+       and 0.1 ns (22 ps as in release 1.1 on ASAP7, 0.108 against 0.112 ns
+       on IHP), and the others changed with the new layout (Hold margin at
+       the ports; release 1.1 had 69 / 40 / 22 ps and 117 / 75 / 51 ps on
+       ASAP7, 0.339 / 0.202 / 0.112 ns and 0.472 / 0.271 / 0.159 ns on IHP)
 
 Revision 1 package
 ~~~~~~~~~~~~~~~~~~
@@ -189,12 +192,13 @@ that corner's parasitics, every standalone file reads without a warning and
 gives the worst setup and hold slacks of the committed constraints within 2%
 of the clock period, at every corner in both modes. The run on the routed
 layout after the eco stage found every difference below 0.001% of the period
-(runs record Standalone constraints for the hand-off). The timing is
+(runs record Standalone constraints for the hand-off), and so did ``make
+deliver`` of both kits at release 1.2 (runs record Release 1.2). The timing is
 on-chip-variation analysis with recovery, removal and clock-gating checks
 enabled, as sign-off sets it.
 
-With every earliest port delay at 0 from the mean clock arrival, the same run
-gives these hold margins at the ports in functional mode. An input may
+With every earliest port delay at 0 from the mean clock arrival, ``make
+deliver`` at release 1.2 gives these hold margins at the ports in functional mode. An input may
 change up to its margin before the instance's mean clock arrival, and an
 output keeps its value for its margin after it.
 
@@ -205,11 +209,11 @@ output keeps its value for its margin after it.
      - From an input, slow / typical / fast
      - To an output, slow / typical / fast
    * - ASAP7
-     - 69 / 40 / 22 ps
-     - 117 / 75 / 51 ps
+     - 59 / 35 / 22 ps
+     - 116 / 74 / 50 ps
    * - IHP SG13G2
-     - 0.339 / 0.202 / 0.112 ns
-     - 0.472 / 0.271 / 0.159 ns
+     - 0.335 / 0.200 / 0.108 ns
+     - 0.454 / 0.256 / 0.150 ns
 
 Placement in a row
 ------------------

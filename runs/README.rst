@@ -251,3 +251,102 @@ standard-cell area without fill.
      - 0
      - 4,114 / 649,947 (revision 1)
      - release_1_1
+   * - hold classes of release 1.1, make hold-classes on a clean checkout's layout
+     - both
+     - 6f151e4
+     - routed layout before and after the eco stage
+     - +54.2 ps / +0.238 ns
+     - 0
+     - +11.0 ps / +0.033 ns before the eco stage
+     - as first sign-off
+     -
+     - 4,028 / 649,031 before the eco stage
+     - hold_classes
+   * - trial: margins by class, hold cells, scan order by leaf groups (kept on 6 of 8 chains)
+     - both
+     - e7cefc5's parent, working build
+     - GDS
+     - +42.7 ps / +0.271 ns (eco stage)
+     - 0
+     - +10.8 ps / +0.085 ns
+     - 0
+     - router notch markers only
+     - 3,994.9 (58.0%) / 648,857 (57.9%)
+     - hold_classes, release_1_2
+   * - trial: as above with repair_timing -recover_power 100 in the route stage
+     - ASAP7
+     - working tree
+     - GDS
+     - +22.8 ps (eco stage)
+     - 0
+     - +11.3 ps
+     - 0
+     - router notch markers only
+     - 4,010.9 (58.2%), before the leaf order was traced in full
+     - hold_classes
+   * - trial: placement without its repair passes' buffers
+     - ASAP7
+     - working tree
+     - GDS
+     - +43.1 ps (eco stage)
+     - 0
+     - +11.0 ps
+     - 0
+     - router notch markers only
+     - 3,975.5 (57.7%)
+     - hold_classes
+   * - release-1.2 layout: all fixes, scan order by nearest flop with a leaf penalty
+     - both
+     - e7cefc5
+     - GDS, both revisions
+     - +45.1 ps / +0.491 ns (eco stage)
+     - 0
+     - +10.2 ps / +0.074 ns
+     - 0
+     - router notch markers only
+     - 3,972.0 (57.6%) / 647,726 (57.8%)
+     - hold_classes, release_1_2
+   * - whole sign-off of each level with --release, working build
+     - both, four levels
+     - the files of 382946e but the runs table
+     - SIGNOFF FAIL on the record check alone (figures of release 1.1), every other check and every own check passing; the runs table renewed from these reports
+     - +45.1 ps / +0.485 ns
+     - 0
+     - +10.2 ps / +0.074 ns
+     - as first sign-off
+     - 0
+     - 3,938 / 647,730 (sign-off)
+     - release_1_2
+   * - DRC draws with seeds on both ASAP7 levels
+     - ASAP7
+     - 382946e (layouts equal the release run's)
+     - 12 and 9 draws
+     -
+     -
+     -
+     -
+     - 0 judged; 84 of 84 windows with layout reached on each level
+     -
+     - drc_windows, drc_windows_r1
+   * - CI on a clean clone with an empty home folder
+     - both
+     - 382946e
+     - passed in 853 s of its 20 minutes, with the release run and the DRC draws on the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2
+   * - release 1.2, clean checkout with --release
+     - both, four levels
+     - 382946e
+     - GDS of both revisions, SIGNOFF PASS with the release bars on all four levels, every own check, hand-off packages
+     - +45.1 ps / +0.485 ns
+     - 0
+     - +10.2 ps / +0.074 ns
+     - as first sign-off
+     - 0
+     - 3,938 / 647,730 (sign-off)
+     - release_1_2

@@ -1,5 +1,5 @@
 Hold repair by path class
-========================
+=========================
 
 Release 1.1 filled 60.2% of the ASAP7 rows outside the notch at finish,
 against the 58% of the specification (Floorplan), and the whole excess came

@@ -361,7 +361,8 @@ The eco stage now adds 29 cells (1.7 um2) on ASAP7 and 41 (573 um2) on IHP,
 nearly all of them ahead of port endpoints. The worst hold slack of each
 class after the stage, from ``make hold-classes HOLD_CLASS_STAGE=eco`` on
 both layouts (a class without an endpoint under 30 ps or 0.15 ns shows
-that bound), against its margin:
+that bound), against its margin. Run again on the release checkout of
+382946e, the same target gave the same figures for release 1.2:
 
 .. list-table::
    :header-rows: 1

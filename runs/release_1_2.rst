@@ -30,11 +30,10 @@ two-instance run, the clock targets, the closure record's bad input, and on
 the revision levels the equivalence of the ECO netlist with a synthesis of
 the patched RTL (EQUIVALENT on both kits). 46 bad inputs were rejected
 as they must be. The final DEF and netlist of every level equal those of the
-working build folder byte for byte. ``make deliver`` of both kits for
-revision 0 and of ASAP7 for revision 1 then gathered those packages in the
-same checkout, with the standalone constraints within 0.0000% of the
-committed ones at every mode and corner and their six bad inputs rejected.
-The IHP package of revision 1 was not gathered again in this session.
+working build folder byte for byte. ``make deliver`` of both kits and both
+revisions then gathered the four packages in the same checkout, with the
+standalone constraints within 0.0000% of the committed ones at every mode and
+corner and their six bad inputs rejected in each.
 
 Before, in the working build folder at 1f066db's parent, a whole sign-off of
 each level with the release bars failed on the record check alone, as the
@@ -213,6 +212,5 @@ Not run or not checked
 * The databases and GDS of the release run were not compared with the
   working build's; the final DEF and netlist of all four levels were, and
   are equal.
-* The IHP hand-off package of revision 1 was not gathered again.
 * Area recovery on paths with setup to spare was tried once and left out
   (``runs/hold_classes.rst``); no other recovery was tried.

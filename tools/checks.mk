@@ -27,7 +27,7 @@ CHECKS_LAYOUT_ENV = KIT=$(KIT) THREADS=$(CHECKS_THREADS) TIMER_SETUP='set_joint_
 CHECKS_OPEN_TOOL := openroad -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_OPEN_ENV = KIT=$(KIT) THREADS=$(CHECKS_THREADS)
 
-ifeq ($(KIT),asap7)
+ifeq ($(KIT_FAMILY),asap7)
 CHECKS_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_MODEL_SOURCES := $(addprefix $(CHECKS_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -122,7 +122,7 @@ HANDOFF_DIR := $(CHECKS_DIR)/handoff
 HANDOFF_DB ?= $(CHECKS_LAYOUT)/finish.odb
 HANDOFF_DEF ?= $(CHECKS_LAYOUT)/final.def
 HANDOFF_NETLIST ?= $(CHECKS_LAYOUT)/final.v
-HANDOFF_SCRIPTS := handoff/setup.tcl flow/$(KIT).tcl
+HANDOFF_SCRIPTS := handoff/setup.tcl $(filter flow/%,$(KIT_SETTINGS))
 HANDOFF_INPUTS := $(HANDOFF_DIR)/layout.sha256
 VIEW_SDC := $(HANDOFF_DIR)/sdc/teq_func.sdc
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/teq_$(corner).spef)
@@ -155,9 +155,9 @@ $(HANDOFF_DIR)/teq.lef: $(HANDOFF_INPUTS) handoff/abstract.tcl handoff/abstract_
 
 # Views are written from the functional constraints less the driving cells,
 # since a driving cell on the clock port would enter every arc.
-$(VIEW_SDC): constraints/teq_func.sdc constraints/$(KIT).tcl
+$(VIEW_SDC): constraints/teq_func.sdc $(filter constraints/%,$(KIT_SETTINGS))
 	@mkdir -p $(@D)
-	cp constraints/$(KIT).tcl $(@D)/
+	cp $(filter constraints/%,$(KIT_SETTINGS)) $(@D)/
 	grep -v '^[[:space:]]*set_driving_cell' constraints/teq_func.sdc > $@
 	@! grep -q set_driving_cell $@
 

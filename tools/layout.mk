@@ -12,7 +12,8 @@ LAYOUT_ENV = KIT=$(KIT) \
 	NETLIST=$(abspath $(LAYOUT_NETLIST)) \
 	SDC="$(abspath $(LAYOUT_SDC))"
 
-LAYOUT_COMMON := flow/setup.tcl flow/$(KIT).tcl flow/reports.tcl $(LAYOUT_SDC) constraints/$(KIT).tcl
+LAYOUT_COMMON := flow/setup.tcl flow/$(KIT).tcl flow/reports.tcl $(LAYOUT_SDC) constraints/$(KIT).tcl \
+	$(filter-out flow/$(KIT).tcl constraints/$(KIT).tcl,$(KIT_SETTINGS))
 
 layout_inputs.floorplan := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/regions.tcl
 layout_inputs.place := $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl

@@ -11,7 +11,7 @@ BENCH_QUERY := python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b
 # models of the kit cells that rtl/kit instantiates: the kits' own for poppy; Verilator can't
 # run their UDPs, so it gets models built from the Liberty functions, plus a latch model for the
 # integrated clock gate, which has no function there
-ifeq ($(KIT),asap7)
+ifeq ($(KIT_FAMILY),asap7)
 BENCH_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
 	SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
 BENCH_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \

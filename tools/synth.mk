@@ -3,7 +3,7 @@ DESIGN_JSON := designs/teq_$(KIT)$(REV_SUFFIX).json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
 
 # slow-corner libraries, every vt flavour on asap7 with rvt first
-ifeq ($(KIT),asap7)
+ifeq ($(KIT_FAMILY),asap7)
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 SYNTH_LIBERTY := $(foreach vt,RVT LVT SLVT, \
 	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -11,7 +11,7 @@ SYNTH_LIBERTY := $(foreach vt,RVT LVT SLVT, \
 	$(foreach group,SIMPLE AO OA,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
 SYNTH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-else ifeq ($(KIT),ihp)
+else ifeq ($(KIT_FAMILY),ihp)
 IHP_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_LIBERTY := $(IHP_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_LEF := $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef
@@ -33,7 +33,7 @@ VT_SHARE := awk -v limit=$(SLVT_LIMIT) ' \
 .PHONY: synth
 synth: $(SYNTH_DIR)/teq.v
 
-$(SYNTH_DIR)/teq.v: $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/synth.mk constraints/teq_func.sdc constraints/$(KIT).tcl
+$(SYNTH_DIR)/teq.v: $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/synth.mk constraints/teq_func.sdc $(KIT_SETTINGS)
 	@echo "synth $(KIT): $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)
 	@mkdir -p $(SYNTH_DIR)
@@ -41,8 +41,8 @@ $(SYNTH_DIR)/teq.v: $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/synth.mk c
 		gatesyn tools/synth.tcl $(KIT) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { grep -E 'ERROR|Error' $(SYNTH_DIR)/synth.log | tail -20; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
-	@cp constraints/teq_func.sdc constraints/$(KIT).tcl $(SYNTH_DIR)/
-ifeq ($(KIT),asap7)
+	@cp constraints/teq_func.sdc $(filter constraints/%,$(KIT_SETTINGS)) $(SYNTH_DIR)/
+ifeq ($(KIT_FAMILY),asap7)
 	@$(VT_SHARE) $@ > $(SYNTH_DIR)/vt.txt || { cat $(SYNTH_DIR)/vt.txt; exit 1; }
 	@cat $(SYNTH_DIR)/vt.txt
 endif

@@ -10,15 +10,16 @@ foreach lef $::env(SYNTH_LEF) {
     read_lef $lef
 }
 
-if {$KIT eq "asap7"} {
+if {[string match asap7* $KIT]} {
+    source flow/$KIT.tcl
+
     # DFFHQx4, DFFLQx4 and the set/reset flop have no scan twin; the reset synchronizer instantiates its own.
     # Scan flops and clock gates come only from the layout flow and the kit-cell wrappers. The x1p and xp
     # sizes are left out as in the platform, because their pins crowd the M1 and M2 tracks.
     set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
-    # every vt flavour is read with rvt first; the leakier twins are priced up, so lvt and slvt are taken only
-    # where a path needs them
-    set_layout_estimate -figures {leak_price 0.12}
+    # every vt flavour is read with rvt first, and the settings price the leakier twins up
+    set_layout_estimate -figures [list leak_price $synth_leak_price]
 } else {
     # latches, scan flops, clock gates, delay and three-state cells are left out
     set_dont_use {sg13g2_dl* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}

@@ -1,5 +1,8 @@
 # kit: asap7 or ihp
 KIT ?= asap7
+# a speed grade of a kit (asap7_1g2) has settings of its own that start from the kit's
+KIT_FAMILY := $(firstword $(subst _, ,$(KIT)))
+KIT_SETTINGS := $(sort constraints/$(KIT_FAMILY).tcl constraints/$(KIT).tcl flow/$(KIT_FAMILY).tcl flow/$(KIT).tcl)
 THREADS ?= 8
 export KIT
 
@@ -141,16 +144,32 @@ hold-classes:
 	python3 runs/hold_classes.py $(KIT) $(HOLD_CLASS_DIR) $(HOLD_CLASS_TARGET) > $(HOLD_CLASS_DIR)/table.rst
 	@tail -1 $(HOLD_CLASS_DIR)/table.rst
 
+# Setup endpoints of a routed layout after its eco stage under the constraints
+# of KIT (a speed grade), at the slow corner, by path class
+SPEED_GRADE_LAYOUT ?= $(RELEASE_BUILD)/layout
+SPEED_GRADE_DIR ?= $(BUILD)/speed_grade/$(KIT)
+SPEED_GRADE_SLACK ?= 0
+.PHONY: speed-grade
+speed-grade:
+	@rm -rf $(SPEED_GRADE_DIR) && mkdir -p $(SPEED_GRADE_DIR)
+	KIT=$(KIT) THREADS=4 CORNER=$(if $(filter asap7,$(KIT_FAMILY)),SS,slow_1p08V_125C) SLACK_MAX=$(SPEED_GRADE_SLACK) \
+		DEF=$(abspath $(SPEED_GRADE_LAYOUT))/eco_eco.def SPEF=$(abspath $(SPEED_GRADE_LAYOUT))/eco_eco_slow.spef \
+		OUT=$(abspath $(SPEED_GRADE_DIR))/paths.tsv \
+		openroad -no_splash -threads 4 -exit runs/speed_grade.tcl > $(SPEED_GRADE_DIR)/paths.log 2>&1 \
+		|| { tail -5 $(SPEED_GRADE_DIR)/paths.log; exit 1; }
+	@grep -E '^(tns|worst slack|speed_grade)' $(SPEED_GRADE_DIR)/paths.log
+	python3 runs/speed_grade.py $(SPEED_GRADE_DIR)/paths.tsv > $(SPEED_GRADE_DIR)/table.rst
+
 # Insertion delay, skew and port-register skew of both clocks at every
 # corner, from the macro's own timing. Bad tables in the kit's time unit
 # carry the kit in their name.
 CLOCK_TARGET_CASES = $(filter-out %_asap7.tsv %_ihp.tsv,$(wildcard tests/cases/clock_targets_*.tsv)) \
-	$(wildcard tests/cases/clock_targets_*_$(KIT).tsv)
+	$(wildcard tests/cases/clock_targets_*_$(KIT_FAMILY).tsv)
 .PHONY: clock-targets
 clock-targets: $(VIEW_TABLES)
-	python3 tests/clock_targets/clock_targets.py $(KIT) $(VIEW_TABLES)
+	python3 tests/clock_targets/clock_targets.py $(KIT_FAMILY) $(VIEW_TABLES)
 	@for case in $(CLOCK_TARGET_CASES); do \
-		python3 tests/clock_targets/clock_targets.py $(KIT) $$case > $(CHECKS_DIR)/clock_targets_case.log 2>&1; \
+		python3 tests/clock_targets/clock_targets.py $(KIT_FAMILY) $$case > $(CHECKS_DIR)/clock_targets_case.log 2>&1; \
 		bash tests/reject.sh $$case $$? $(CHECKS_DIR)/clock_targets_case.log 'clock_targets: FAIL,' || exit 1; \
 	done
 

@@ -30,6 +30,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set buffer_cell BUFx2_ASAP7_75t_R
 set slvt_pattern *_ASAP7_75t_SL
 
+# synthesis
+# Every threshold is read with RVT first, and the leakier twins count 12%
+# larger, so LVT and SLVT are taken only where a path needs them.
+set synth_leak_price 0.12
+
 # floorplan
 set site asap7sc7p5t
 set row_height 0.270
@@ -58,6 +63,7 @@ set tap_distance 25
 set slew_margin 10
 set place_density 0.68
 set place_repair_timing 1
+set setup_repair_options {}
 
 # clock tree
 # the platform's clock wire of 51 ohm/um is three times that of M5, which

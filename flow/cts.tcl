@@ -22,7 +22,7 @@ report_clock_latency
 
 # limits, then setup and hold
 repair_limits placement
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_hold $hold_margin
 adopt_new_cells
 detailed_placement

@@ -52,6 +52,7 @@ set tap_distance 0
 set slew_margin 10
 set place_density 0.66
 set place_repair_timing 1
+set setup_repair_options {}
 
 # clock tree
 # the kit's fanout limit of 8 holds on the clock pins too

@@ -29,7 +29,7 @@ estimate_parasitics -placement
 
 # setup repair
 if {$place_repair_timing} {
-    repair_timing -setup -skip_last_gasp
+    repair_timing -setup -skip_last_gasp {*}$setup_repair_options
     adopt_new_cells
     detailed_placement
     estimate_parasitics -placement

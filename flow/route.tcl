@@ -14,7 +14,7 @@ global_route -congestion_report_file $results/congestion.rpt
 # repair on global routes
 estimate_parasitics -global_routing
 repair_limits global_routing
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_hold $hold_margin
 adopt_new_cells
 detailed_placement

@@ -8,7 +8,7 @@ read_def $::env(DEF)
 
 # The ASAP7 technology LEF gives the cuts no resistance, so the platform's
 # RC script sets it. IHP's LEF has its own, ten times the script's figures.
-if {$kit eq "asap7"} {
+if {[string match asap7* $kit]} {
     source $rc_script
 }
 

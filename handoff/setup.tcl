@@ -17,7 +17,7 @@ if {[info exists ::env(TIMER_SETUP)]} {
 # Liberty of one corner
 proc corner_libraries {corner} {
     global kit platform
-    if {$kit eq "asap7"} {
+    if {[string match asap7* $kit]} {
         set files {}
         foreach vt {RVT LVT SLVT} {
             lappend files \

@@ -7,7 +7,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] h
 set out [open $::env(OUT) w]
 
 if {![info exists ::env(CORNER)]} {
-    foreach lib [corner_libraries [expr {$kit eq "asap7" ? "FF" : "fast_1p32V_m40C"}]] {
+    foreach lib [corner_libraries [expr {[string match asap7* $kit] ? "FF" : "fast_1p32V_m40C"}]] {
         read_liberty $lib
     }
     read_def $::env(DEF)

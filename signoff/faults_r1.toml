@@ -6,7 +6,7 @@
 name = "rounding_before_negation"
 patch = "tests/faults/rounding_before_negation.patch"
 build = "make eco-source"
-fails = "bench:run/test=ties,hclk_ns=*,seed=4"
+fails = "bench:run/test=ties,hclk_ns=*,seed=4*"
 
 # review item R2
 # Only the fast fabric clock lands a tap write between TRAIN falling and RUNNING
@@ -15,7 +15,7 @@ fails = "bench:run/test=ties,hclk_ns=*,seed=4"
 name = "refusal_by_train"
 patch = "tests/faults/refusal_by_train.patch"
 build = "make eco-source"
-fails = "bench:run/test=control,hclk_ratio=0.3,seed=6"
+fails = "bench:run/test=control,hclk_ratio=0.3,seed=6*"
 
 # review item R3
 [[fault]]
@@ -29,7 +29,7 @@ fails = "bench:run/test=resets,*"
 name = "reference_one_cycle_late"
 patch = "tests/faults/reference_one_cycle_late.patch"
 build = "make eco-source"
-fails = "bench:run/test=row,instance=5,hclk_ns=*,seed=10"
+fails = "bench:run/test=row,instance=5,hclk_ns=*,seed=10*"
 
 # review item S1
 [[fault]]
@@ -56,4 +56,4 @@ fails = "bench:run/test=resets,*"
 [[fault]]
 name = "hold_target_lost"
 patch = "tests/faults/hold_target_lost.patch"
-fails = "bench:run/test=control,hclk_ns=*,seed=5,hold_target=1"
+fails = "bench:run/test=control,hclk_ns=*,seed=5,hold_target=1*"

@@ -45,29 +45,33 @@ $(ECO_SOURCE)/%:
 
 include $(sort $(wildcard tools/*.mk))
 
-# checks of every landing: rtl and bench of the four levels, then each kit
-# through global placement. Each function run keeps about four cores busy,
-# so the four run side by side, and so do the two kits; each one's output is
-# printed whole when it ends. Revision 1 is not placed in CI, so its early
-# sign-off reads the synthesized netlist of the patched RTL and judges no taps.
-CI_LEVELS := asap7 ihp asap7_r1 ihp_r1
-.PHONY: ci ci-kit $(addprefix ci-function-,$(CI_LEVELS)) ci-kit-asap7 ci-kit-ihp
+# checks of every landing: rtl and bench of the five levels, then each kit
+# and the speed grade through global placement. Each function run keeps about
+# four cores busy, so they run side by side, and so do the layouts; each one's
+# output is printed whole when it ends. Revision 1 is not placed in CI, so its
+# early sign-off reads the synthesized netlist of the patched RTL and judges
+# no taps.
+CI_LEVELS := asap7 ihp asap7_r1 ihp_r1 asap7_1g2
+CI_KITS := asap7 ihp asap7_1g2
+.PHONY: ci ci-kit $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-kit-,$(CI_KITS))
 ci: eco-source
-	$(MAKE) -j4 --output-sync=target $(addprefix ci-function-,$(CI_LEVELS))
-	$(MAKE) -j2 --output-sync=target ci-kit-asap7 ci-kit-ihp
+	$(MAKE) -j$(words $(CI_LEVELS)) --output-sync=target $(addprefix ci-function-,$(CI_LEVELS))
+	$(MAKE) -j$(words $(CI_KITS)) --output-sync=target $(addprefix ci-kit-,$(CI_KITS))
 
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	signoff run signoff/teq_$*.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/$*/function
 
-ci-kit-asap7 ci-kit-ihp: ci-kit-%:
+$(addprefix ci-kit-,$(CI_KITS)): ci-kit-%:
 	$(MAKE) ci-kit KIT=$*
 
 ci-kit:
 	$(MAKE) synth floorplan place
 	$(MAKE) equiv-placed
 	signoff run signoff/teq_$(KIT).toml --early $(KIT_BUILD)/layout/place.def --out $(CI_DIR)/$(KIT)/early
+ifeq ($(KIT),$(KIT_FAMILY))
 	$(MAKE) REV=r1 synth
 	signoff run signoff/teq_$(KIT)_r1.toml --early $(RELEASE_BUILD)/r1/synth/teq.v --out $(CI_DIR)/$(KIT)_r1/early
+endif
 	$(MAKE) check-floorplan check-floorplan-cases check-flow check-flow-cases
 
 # small layout pictures for the documents
@@ -80,14 +84,21 @@ doc/images/teq_$(KIT)$(REV_SUFFIX).png: $(KIT_BUILD)/layout/final_floorplan.png
 
 # every level from the committed files to GDS, then sign-off one level at a time and the project's own checks
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1
+.PHONY: signoff signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2
 signoff:
-	$(MAKE) -k signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1
+	$(MAKE) -k signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2
 
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
 	$(MAKE) KIT=$* checks clock-targets closure-cases
+
+# the speed grade, a layout of its own from the patched RTL, whose footprint
+# and pins must equal those of teq_asap7
+signoff-asap7_1g2: eco-source
+	$(MAKE) KIT=asap7_1g2 finish picture handoff-views
+	signoff run signoff/teq_asap7_1g2.toml $(SIGNOFF_FLAGS)
+	$(MAKE) KIT=asap7_1g2 checks clock-targets closure-cases equiv-final
 
 # revision 1 from the routed layout of revision 0, and its ECO netlist
 # proved equal to a synthesis of the patched RTL

@@ -851,7 +851,7 @@ def main():
     folder, output = sys.argv[1:3]
     try:
         report = read_report(folder)
-        kit_name = report["name"].rsplit("_", 1)[-1]
+        kit_name = report["name"].split("_")[1] if report["name"].count("_") else ""
         if kit_name not in KITS:
             fail(f"report.json names {report['name']}, of no known kit")
         kit = KITS[kit_name]

@@ -131,11 +131,15 @@ closure-cases:
 HOLD_CLASS_LAYOUT ?= $(KIT_BUILD)/layout
 HOLD_CLASS_STAGE ?= route
 HOLD_CLASS_DIR = $(HOLD_CLASS_LAYOUT)/hold_classes$(if $(filter-out route,$(HOLD_CLASS_STAGE)),_$(HOLD_CLASS_STAGE))
-HOLD_CLASS_TARGET = $(if $(filter asap7,$(KIT)),20,0.1)
+# one value of the kit settings, which read FLOW_HOME
+kit_setting = $(shell echo 'source flow/$(KIT).tcl; puts $$$(1)' | FLOW_HOME=$(FLOW_HOME) tclsh)
+HOLD_CLASS_TARGET = $(call kit_setting,eco_hold_target)
+HOLD_CLASS_CORNER = $(call kit_setting,eco_corner(fast))
 HOLD_CLASS_SLACK = $(if $(filter asap7,$(KIT)),30,0.15)
-HOLD_CLASS_CORNER = $(if $(filter asap7,$(KIT)),FF,fast_1p32V_m40C)
 .PHONY: hold-classes
 hold-classes:
+	@test -n "$(HOLD_CLASS_CORNER)" -a -n "$(HOLD_CLASS_TARGET)" \
+		|| { echo "hold_classes: error: no eco_corner(fast) or eco_hold_target in flow/$(KIT).tcl"; exit 1; }
 	@rm -rf $(HOLD_CLASS_DIR) && mkdir -p $(HOLD_CLASS_DIR)
 	@for mode in func shift; do \
 		KIT=$(KIT) THREADS=1 CORNER=$(HOLD_CLASS_CORNER) MODE=$$mode SLACK_MAX=$(HOLD_CLASS_SLACK) \

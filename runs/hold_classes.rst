@@ -216,8 +216,12 @@ setup at the eco stage, against +52.3 ps without it, so it was left out.
 Release 1.2
 -----------
 
-``make hold-classes`` on the layout of e7cefc5, built in the working build
-folder from the committed files:
+The tables come from ``make hold-classes`` on the layout of e7cefc5, built
+in the working build folder from the committed files. At that time the
+target stated each kit's fast corner and hold target itself. It now takes
+both from the kit settings of the eco stage (``eco_corner(fast)`` and
+``eco_hold_target``), and on the release-1.2 layouts of both kits it wrote
+the same tables byte for byte before and after that change.
 
 ASAP7, endpoints under 20 ps:
 

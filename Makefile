@@ -125,6 +125,25 @@ closure-cases:
 		> $(CLOSURE_CASE_DIR)/result.txt 2>&1; \
 		bash tests/reject.sh tests/cases/closure_hold_truncated.py $$? $(CLOSURE_CASE_DIR)/result.txt '^closure_record: error:'
 
+# Footprint of a level's hand-off LEF against the committed LEF of teq_asap7:
+# outline, pins and the obstructions outside the rows. Each case edits a copy
+# of the compared LEF, which must itself pass first.
+LEF_COMPARE_REFERENCE := views/teq_asap7.lef
+LEF_COMPARE_VIEW = $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef
+LEF_COMPARE_CASE_DIR = $(CHECKS_DIR)/lef_compare
+.PHONY: lef-compare lef-compare-cases
+lef-compare:
+	python3 handoff/compare_lef.py $(LEF_COMPARE_REFERENCE) $(LEF_COMPARE_VIEW)
+
+lef-compare-cases: lef-compare
+	@for case in tests/cases/lef_compare_*.py; do \
+		dir=$(LEF_COMPARE_CASE_DIR)/$$(basename $$case .py); rm -rf $$dir; mkdir -p $$dir; \
+		python3 $$case $(LEF_COMPARE_VIEW) $$dir/teq.lef || exit 1; \
+		if cmp -s $(LEF_COMPARE_VIEW) $$dir/teq.lef; then echo "$$case: changes nothing"; exit 1; fi; \
+		python3 handoff/compare_lef.py $(LEF_COMPARE_REFERENCE) $$dir/teq.lef > $$dir/result.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir/result.txt '^lef_compare: FAIL' '.' || exit 1; \
+	done
+
 # Hold endpoints of the routed layout by class at the fast corner, before
 # the eco stage (or after it, with HOLD_CLASS_STAGE=eco), and the cells that
 # the stage spent on each class

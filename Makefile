@@ -110,13 +110,23 @@ signoff-asap7-r1 signoff-ihp-r1: signoff-%-r1: eco-source
 # closure record of a level from its last sign-off, renewed by hand like the views
 SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)$(REV_SUFFIX)
 CLOSURE_CASE_DIR = $(CHECKS_DIR)/closure
-.PHONY: closure closure-cases record-figures
+.PHONY: closure closure-cases record-figures record-figures-cases
 closure:
 	python3 runs/closure_record.py $(SIGNOFF_DIR) runs/closure_$(KIT)$(REV_SUFFIX).rst
 
 # the level's rows of the runs table from its last sign-off, renewed by hand
 record-figures:
 	python3 runs/record_figures.py $(SIGNOFF_DIR)/report.json runs/signoff.csv
+
+# the case's report is read into a copy of the table, which a wrong pass would rewrite
+RECORD_CASE_DIR = $(CHECKS_DIR)/record_figures
+record-figures-cases:
+	@rm -rf $(RECORD_CASE_DIR) && mkdir -p $(RECORD_CASE_DIR)
+	python3 tests/cases/record_figures_unreadable.py $(RECORD_CASE_DIR)
+	@cp runs/signoff.csv $(RECORD_CASE_DIR)/signoff.csv
+	@python3 runs/record_figures.py $(RECORD_CASE_DIR)/report.json $(RECORD_CASE_DIR)/signoff.csv \
+		> $(RECORD_CASE_DIR)/result.txt 2>&1; \
+		bash tests/reject.sh tests/cases/record_figures_unreadable.py $$? $(RECORD_CASE_DIR)/result.txt '^record_figures: error:'
 
 closure-cases:
 	@rm -rf $(CLOSURE_CASE_DIR) && mkdir -p $(CLOSURE_CASE_DIR)

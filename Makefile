@@ -98,7 +98,7 @@ signoff-asap7 signoff-ihp: signoff-%:
 signoff-asap7_1g2: eco-source
 	$(MAKE) KIT=asap7_1g2 finish picture handoff-views
 	signoff run signoff/teq_asap7_1g2.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=asap7_1g2 checks clock-targets closure-cases equiv-final
+	$(MAKE) KIT=asap7_1g2 checks clock-targets closure-cases equiv-final lef-compare-cases
 
 # revision 1 from the routed layout of revision 0, and its ECO netlist
 # proved equal to a synthesis of the patched RTL
@@ -164,7 +164,7 @@ HOLD_CLASS_DIR = $(HOLD_CLASS_LAYOUT)/hold_classes$(if $(filter-out route,$(HOLD
 kit_setting = $(shell echo 'source flow/$(KIT).tcl; puts $$$(1)' | FLOW_HOME=$(FLOW_HOME) tclsh)
 HOLD_CLASS_TARGET = $(call kit_setting,eco_hold_target)
 HOLD_CLASS_CORNER = $(call kit_setting,eco_corner(fast))
-HOLD_CLASS_SLACK = $(if $(filter asap7,$(KIT)),30,0.15)
+HOLD_CLASS_SLACK = $(if $(filter asap7,$(KIT_FAMILY)),30,0.15)
 .PHONY: hold-classes
 hold-classes:
 	@test -n "$(HOLD_CLASS_CORNER)" -a -n "$(HOLD_CLASS_TARGET)" \
@@ -185,7 +185,7 @@ hold-classes:
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	grep -h '^hold_classes' $(HOLD_CLASS_DIR)/*.log; exit $$status
-	python3 runs/hold_classes.py $(KIT) $(HOLD_CLASS_DIR) $(HOLD_CLASS_TARGET) > $(HOLD_CLASS_DIR)/table.rst
+	python3 runs/hold_classes.py $(KIT_FAMILY) $(HOLD_CLASS_DIR) $(HOLD_CLASS_TARGET) > $(HOLD_CLASS_DIR)/table.rst
 	@tail -1 $(HOLD_CLASS_DIR)/table.rst
 
 # Setup endpoints of a routed layout after its eco stage under the constraints

@@ -18,8 +18,12 @@ if {[string match asap7* $KIT]} {
     # sizes are left out as in the platform, because their pins crowd the M1 and M2 tracks.
     set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
-    # every vt flavour is read with rvt first, and the settings price the leakier twins up
-    set_layout_estimate -figures [list leak_price $synth_leak_price]
+    # every vt flavour is read with rvt first; the settings price the leakier twins and may aim past the period
+    set figures [list leak_price $synth_leak_price]
+    if {[info exists synth_aim]} {
+        lappend figures aim $synth_aim
+    }
+    set_layout_estimate -figures $figures
 } else {
     # latches, scan flops, clock gates, delay and three-state cells are left out
     set_dont_use {sg13g2_dl* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}

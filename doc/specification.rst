@@ -816,3 +816,88 @@ touched endpoint under the eco stage's hold margin of the port paths (20 ps
 and 0.1 ns, the stricter one, which the revision applies to every touched
 endpoint) would get a hold buffer of its own, which the goals do not allow
 for, so it would show as a missed goal.
+
+Speed grade 1.2 GHz
+-------------------
+
+``teq_asap7_1g2`` is a faster grade of the ASAP7 macro. The compute clock
+runs at 1.2 GHz, so the block takes 2.4 GS/s. It carries the function of
+revision 1 (ID 0x01, CTRL[1] HOLD_TARGET) and is placed and routed anew
+from that RTL, with the same latencies. It is a drop-in for ``teq_asap7``:
+the same outline, notch, pins (names, layers and places), supply pins,
+fabric clock and scan clock, so the chip changes only the clock it sends
+and the views it reads.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - func
+     - 0.8334 ns
+     - 25 ps
+     - 10 ps
+   * - ``hclk``
+     - func
+     - 2.0 ns
+     - 60 ps
+     - 10 ps
+   * - every clock
+     - shift
+     - 10 ns
+     - 300 ps
+     - 10 ps
+
+The port budgets keep their shares of the period (interface document), so
+the compute ports get less time than at 1.0 GHz and the bus keeps its own.
+
+.. list-table:: Port budgets at 0.8334 ns
+   :header-rows: 1
+
+   * - Ports
+     - Share of ``clk``
+     - Budget
+   * - ``rx_valid``, ``rx_data*`` (input)
+     - 35%
+     - 291.7 ps
+   * - ``ref_in_*`` (input), ``ref_out_*`` (output)
+     - 50%
+     - 416.7 ps
+   * - ``fft_*`` (output)
+     - 45%
+     - 375.0 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 50%
+     - 416.7 ps
+
+The constraints read these figures from the grade's kit settings, which take
+those of ``teq_asap7`` and change the compute period and its setup
+uncertainty. The bench runs the compute clock at 836 ps, the nearest step of
+its 4 ps grid at or above the period, which gives 2,392 MS/s.
+
+Thresholds
+~~~~~~~~~~
+
+ASAP7's RVT, LVT and SLVT cells share their footprints. A faster threshold
+therefore costs leakage and no area, whereas a larger cell or a buffer costs
+area that the outline of ``teq_asap7`` doesn't have. Synthesis reads the
+three thresholds with RVT first and prices them alike, and every setup
+repair in the layout may change a cell's threshold. SLVT may take at most
+32% of the cells at finish. Each stage reports the share, and synthesis
+fails above it.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the outline, notch, rows, regions, pin placement and power
+grid of ``teq_asap7``, so its LEF equals that of ``teq_asap7`` in size,
+outline, pins and the obstructions outside the rows, which ``make
+lef-compare`` checks. Utilization outside the notch must stay at or under
+58.0% at finish, as for ``teq_asap7``. The clock tree, the scan chains
+ordered by clock leaf and the hold margins by path class are those of
+``teq_asap7`` (Clocking and clock gating, Hold margins, Scan), with the same
+insertion delay of at most 350 ps and skew of at most 80 ps at every corner.

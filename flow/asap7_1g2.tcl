@@ -11,3 +11,7 @@ source [file join [file dirname [info script]] asap7.tcl]
 # and the tree close the rest, mostly by threshold.
 set synth_leak_price 0.0
 set synth_aim 1.15
+
+# floorplan
+# every signal pin where teq_asap7 has it, so that the grade is a drop-in
+set pin_reference views/teq_asap7.lef

@@ -102,6 +102,43 @@ set_io_pin_constraint -pin_names [bus_pins fft_*] -region top:[expr {0.55 * $wid
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance [expr {$pin_pitch_vertical}] -corner_avoidance [expr {2 * $margin_x}]
 
+# A speed grade takes every signal pin's shape from the LEF of the macro it
+# replaces, since the pin placer's choice follows the netlist.
+if {[info exists pin_reference]} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set reference [open [file join [file dirname $flow_dir] $pin_reference]]
+    set pin ""
+    set moved 0
+    foreach line [split [read $reference] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set pin [lindex $words 1] }
+            USE { if {[lindex $words 1] ne "SIGNAL"} { set pin "" } }
+            LAYER { set layer [$tech findLayer [lindex $words 1]] }
+            RECT {
+                if {$pin eq ""} continue
+                set bterm [$block findBTerm $pin]
+                if {$bterm eq "NULL"} { fail "pin $pin of $pin_reference is not a port" }
+                foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+                set bpin [odb::dbBPin_create $bterm]
+                lassign [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+                odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+                $bpin setPlacementStatus FIRM
+                incr moved
+                set pin ""
+            }
+        }
+    }
+    close $reference
+    set ports [llength [lsearch -all -inline -not [lmap bterm [$block getBTerms] {$bterm getSigType}] {[PG]*}]]
+    if {$moved != $ports} {
+        fail "$moved pins placed from $pin_reference, $ports signal ports"
+    }
+    puts "pins: $moved placed as in $pin_reference"
+}
+
 # taps
 if {$tap_cell ne ""} {
     tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

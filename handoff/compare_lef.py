@@ -344,14 +344,16 @@ def by_layer(shapes):
 
 
 # The outline polygon on the OVERLAP layer is compared whole, since it
-# defines the notch. Every other layer is compared outside the rows, whose
-# area is the reference's obstruction on the cell layer.
-def compare_obstructions(reference, view, cell_layer, report):
+# defines the notch. Every other layer is compared outside that polygon,
+# where the chip places and routes its own cells. Inside it the router's
+# wires, the strip between the rows and the die edge included, follow the
+# layout, and the chip keeps out of them.
+def compare_obstructions(reference, view, report):
     old_layers = by_layer(reference.obstructions)
     new_layers = by_layer(view.obstructions)
-    if not old_layers.get(cell_layer):
-        raise LefError(f"the reference has no obstruction on {cell_layer} to take the rows from")
-    rows = region(old_layers[cell_layer], f"reference {cell_layer}")
+    if not old_layers.get(OUTLINE_LAYER):
+        raise LefError(f"the reference has no {OUTLINE_LAYER} outline")
+    rows = region(old_layers[OUTLINE_LAYER], f"reference {OUTLINE_LAYER}")
 
     compared = 0
     for layer in sorted(old_layers.keys() | new_layers.keys()):
@@ -360,7 +362,7 @@ def compare_obstructions(reference, view, cell_layer, report):
         place = "outline"
         if layer != OUTLINE_LAYER:
             old, new = region_minus(old, rows), region_minus(new, rows)
-            place = "outside the rows"
+            place = "outside the outline"
         if old or new:
             compared += 1
         for rect in region_rects(region_minus(old, new)):
@@ -391,7 +393,6 @@ def main():
     parser.add_argument("reference")
     parser.add_argument("view")
     parser.add_argument("--macro")
-    parser.add_argument("--cell-layer", default="M1")
     arguments = parser.parse_args()
 
     differences = []
@@ -411,7 +412,7 @@ def main():
             if old != new:
                 differences.append(f"{keyword}: {old} in the reference, {new} in the view")
         compare_pins(reference, view, differences.append)
-        layers = compare_obstructions(reference, view, arguments.cell_layer, differences.append)
+        layers = compare_obstructions(reference, view, differences.append)
     except LefError as error:
         for line in differences:
             print(line)
@@ -421,7 +422,7 @@ def main():
     for line in differences:
         print(line)
     summary = (f"{arguments.view} against {arguments.reference}: macro {reference.name}, {len(reference.pins)} pins, "
-               f"{layers} obstruction layers outside the rows of {arguments.cell_layer}")
+               f"{layers} obstruction layers outside the outline")
     if differences:
         count = f"{len(differences)} difference{'s' if len(differences) > 1 else ''}"
         print(f"lef_compare: FAIL, {count}, {summary}")

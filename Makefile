@@ -311,19 +311,20 @@ deliver-package: handoff-views handoff standalone-sdc-check standalone-sdc-cases
 # windows in each run, and each --seed draws another. The draws run one at a
 # time, since each keeps every core busy, and runs/drc_windows*.rst, which
 # this target writes, says which windows they reached.
-DRC_LEVEL := teq_asap7$(REV_SUFFIX)
-DRC_PREFIX := $(BUILD)/drc/$(if $(REV),$(REV),r0)
+DRC_GRADE := $(patsubst $(KIT_FAMILY)_%,_%,$(filter-out $(KIT_FAMILY),$(KIT)))
+DRC_LEVEL := teq_$(KIT)$(REV_SUFFIX)
+DRC_PREFIX := $(BUILD)/drc/$(if $(REV),$(REV),$(if $(DRC_GRADE),$(DRC_GRADE:_%=%),r0))
 DRC_DRAWS := default $(addprefix seed,1 2 3 4 5 6 7 8 $(if $(REV),,9 10 11))
-DRC_GDS := $(BUILD)/asap7$(if $(REV),/$(REV))/layout/final.gds
-DRC_RECORD := runs/drc_windows$(REV_SUFFIX).rst
-DRC_CASE_DIR := $(BUILD)/drc/cases$(REV_SUFFIX)
+DRC_GDS := $(KIT_BUILD)/layout/final.gds
+DRC_RECORD := runs/drc_windows$(DRC_GRADE)$(REV_SUFFIX).rst
+DRC_CASE_DIR := $(BUILD)/drc/cases$(DRC_GRADE)$(REV_SUFFIX)
 PYTHON_KLAYOUT := $(or $(PYTHON_EXE),python3)
 .PHONY: drc-windows drc-windows-cases
 
 # A draw whose deck finds markers still writes its report, which the record
 # then fails on; a draw without a report fails here.
 $(DRC_PREFIX)_%/report.json: $(DRC_GDS)
-	@test "$(KIT)" = asap7 || { echo "drc-windows: ASAP7 only"; exit 1; }
+	@test "$(KIT_FAMILY)" = asap7 || { echo "drc-windows: ASAP7 only"; exit 1; }
 	@mkdir -p $(dir $(@D))
 	signoff run signoff/$(DRC_LEVEL).toml --only drc $(if $(filter default,$*),,--seed $(*:seed%=%)) --out $(@D) \
 		> $(@D).log 2>&1; test -s $@ || { tail -5 $(@D).log; exit 1; }

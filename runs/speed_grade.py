@@ -1,7 +1,8 @@
 """usage: speed_grade.py PATHS.tsv
 
-Failing setup endpoints of a layout by path class, with the threshold mix
-of the cells on their worst paths, as tables for the speed-grade record."""
+Setup endpoints of a layout under a slack limit by path class, with the
+threshold mix of the cells on their worst paths, as tables for the
+speed-grade record."""
 
 import re
 import sys
@@ -64,9 +65,9 @@ def main():
     for end, start, slack, arrival, cells in rows:
         groups.setdefault(path_class(end, start), []).append((slack, cells))
     order = [name for name, _ in CLASSES] + ["ports", "others"]
-    print(".. list-table:: Failing setup endpoints by path class")
+    print(".. list-table:: Setup endpoints under the slack limit by path class")
     print("   :header-rows: 1\n")
-    print("   * - Class\n     - Endpoints\n     - Worst slack (ps)\n     - TNS (ns)\n"
+    print("   * - Class\n     - Endpoints\n     - Worst slack (ps)\n     - Sum of slacks (ns)\n"
           "     - Cells on their worst paths\n     - RVT / LVT / SLVT (%)\n     - FAx1 cells")
     for name in order:
         members = groups.get(name, [])
@@ -82,7 +83,8 @@ def main():
     for _, _, _, _, cells in rows:
         every.update(cells)
     mix, total = vt_mix(every.values())
-    print(f"   * - all\n     - {len(rows)}\n     - {min(r[2] for r in rows):.1f}\n"
+    worst = f"{min(r[2] for r in rows):.1f}" if rows else ""
+    print(f"   * - all\n     - {len(rows)}\n     - {worst}\n"
           f"     - {sum(r[2] for r in rows) / 1000:.1f}\n     - {total}\n     - {mix}\n"
           f"     - {sum(1 for m in every.values() if m.startswith('FAx1'))}")
     mix, total = vt_mix(layout)

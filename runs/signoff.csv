@@ -63,3 +63,19 @@ teq_ihp_r1,setup_slack_ns,0.483273
 teq_ihp_r1,synth_cells,45914
 teq_ihp_r1,timed_endpoints,13953
 teq_ihp_r1,wire_length_um,2.18532e+06
+teq_asap7_1g2,bench_latency_cycles,6
+teq_asap7_1g2,bench_output_msps,2392
+teq_asap7_1g2,bench_update_cycles,10
+teq_asap7_1g2,cell_area_um2,3952.77
+teq_asap7_1g2,core_area_um2,7263.64
+teq_asap7_1g2,die_area_um2,7452.83
+teq_asap7_1g2,excepted_endpoints,304
+teq_asap7_1g2,exceptions,27
+teq_asap7_1g2,hold_slack_ns,0.007771
+teq_asap7_1g2,max_delays_ns,12.8334
+teq_asap7_1g2,period_ns,0.8334
+teq_asap7_1g2,power_mw,13.805
+teq_asap7_1g2,setup_slack_ns,0.03055
+teq_asap7_1g2,synth_cells,26680
+teq_asap7_1g2,timed_endpoints,13953
+teq_asap7_1g2,wire_length_um,136989

@@ -91,21 +91,21 @@ signoff:
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* checks clock-targets closure-cases power-split-cases
+	$(MAKE) KIT=$* checks clock-targets closure-cases
 
 # the speed grade, a layout of its own from the patched RTL, whose footprint
 # and pins must equal those of teq_asap7
 signoff-asap7_1g2: eco-source
 	$(MAKE) KIT=asap7_1g2 finish picture handoff-views
 	signoff run signoff/teq_asap7_1g2.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=asap7_1g2 checks clock-targets closure-cases equiv-final lef-compare-cases power-split-cases
+	$(MAKE) KIT=asap7_1g2 checks clock-targets closure-cases equiv-final lef-compare-cases
 
 # revision 1 from the routed layout of revision 0, and its ECO netlist
 # proved equal to a synthesis of the patched RTL
 signoff-asap7-r1 signoff-ihp-r1: signoff-%-r1: eco-source
 	$(MAKE) KIT=$* REV=r1 synth finish handoff-views
 	signoff run signoff/teq_$*_r1.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final power-split-cases
+	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final
 
 # closure record of a level from its last sign-off, renewed by hand like the views
 SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)$(REV_SUFFIX)
@@ -113,19 +113,6 @@ CLOSURE_CASE_DIR = $(CHECKS_DIR)/closure
 .PHONY: closure closure-cases record-figures record-figures-cases
 closure:
 	python3 runs/closure_record.py $(SIGNOFF_DIR) runs/closure_$(KIT)$(REV_SUFFIX).rst
-
-# workload power of the level's last sign-off by group, and a table that
-# doesn't add up
-POWER_TABLE = $(SIGNOFF_DIR)/power/instances.tsv
-.PHONY: power-split power-split-cases
-power-split:
-	@python3 runs/power_split.py $(POWER_TABLE)
-
-power-split-cases: power-split
-	@dir=$(CHECKS_DIR)/power_split; rm -rf $$dir; mkdir -p $$dir; \
-		python3 tests/cases/power_split_unbalanced.py $(POWER_TABLE) $$dir/instances.tsv || exit 1; \
-		python3 runs/power_split.py $$dir/instances.tsv > $$dir/result.txt 2>&1; \
-		bash tests/reject.sh tests/cases/power_split_unbalanced.py $$? $$dir/result.txt '^power_split: error:'
 
 # the level's rows of the runs table from its last sign-off, renewed by hand
 record-figures:

@@ -211,9 +211,9 @@ CLOCK_TARGET_CASES = $(filter-out %_asap7.tsv %_ihp.tsv,$(wildcard tests/cases/c
 	$(wildcard tests/cases/clock_targets_*_$(KIT_FAMILY).tsv)
 .PHONY: clock-targets
 clock-targets: $(VIEW_TABLES)
-	python3 tests/clock_targets/clock_targets.py $(KIT_FAMILY) $(VIEW_TABLES)
+	python3 tests/clock_targets/clock_targets.py $(KIT_FAMILY) $(DESIGN_JSON) $(VIEW_TABLES)
 	@for case in $(CLOCK_TARGET_CASES); do \
-		python3 tests/clock_targets/clock_targets.py $(KIT_FAMILY) $$case > $(CHECKS_DIR)/clock_targets_case.log 2>&1; \
+		python3 tests/clock_targets/clock_targets.py $(KIT_FAMILY) $(DESIGN_JSON) $$case > $(CHECKS_DIR)/clock_targets_case.log 2>&1; \
 		bash tests/reject.sh $$case $$? $(CHECKS_DIR)/clock_targets_case.log 'clock_targets: FAIL,' || exit 1; \
 	done
 

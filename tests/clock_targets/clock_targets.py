@@ -15,8 +15,7 @@ CLOCKS = ("clk", "hclk")
 KINDS = ("latency_min", "latency_max", "port_skew")
 
 
-def read_periods(kit, scale):
-    design = os.path.join(os.path.dirname(__file__), "..", "..", "designs", f"teq_{kit}.json")
+def read_periods(design, scale):
     with open(design) as file:
         clocks = {clock["port"]: scale * clock["period_ns"] for clock in json.load(file)["clocks"]}
     for clock in CLOCKS:
@@ -45,14 +44,14 @@ def read_table(path):
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in LIMITS:
-        sys.exit("usage: clock_targets.py asap7|ihp macro_CORNER.tsv ...")
+    if len(sys.argv) < 4 or sys.argv[1] not in LIMITS:
+        sys.exit("usage: clock_targets.py asap7|ihp DESIGN.json macro_CORNER.tsv ...")
     limits = LIMITS[sys.argv[1]]
     unit = limits["unit"]
-    periods = read_periods(sys.argv[1], limits["scale"])
+    periods = read_periods(sys.argv[2], limits["scale"])
     failures = 0
     checks = 0
-    for path in sys.argv[2:]:
+    for path in sys.argv[3:]:
         corner = os.path.basename(path).removeprefix("macro_").removesuffix(".tsv")
         values = read_table(path)
         for clock in CLOCKS:
@@ -73,7 +72,7 @@ def main():
                   f"(at most {bound:.4g}): {'PASS' if ok else 'FAIL'}")
     if failures:
         sys.exit(f"clock_targets: FAIL, {failures} of {checks} checks over their targets")
-    print(f"clock_targets: PASS, {len(sys.argv) - 2} corners")
+    print(f"clock_targets: PASS, {len(sys.argv) - 3} corners")
 
 
 main()

@@ -173,6 +173,62 @@ names. The two packages differ as follows.
        chain, chain 4 on ASAP7 (481 flip-flops) and chain 3 on IHP (480), so
        a pattern of that chain needs one more shift cycle
 
+Speed grade 1.2 GHz package
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make deliver KIT=asap7_1g2`` gathers the package of the speed grade
+``teq_asap7_1g2`` (specification, Speed grade 1.2 GHz) in
+``build/asap7_1g2/deliver``, with the grade's name in place of the kit's in
+every file name (``teq_asap7_1g2.gds``, ``teq_asap7_1g2_SS.lib`` and so on).
+The macro inside is still ``teq``, with the function of revision 1. The
+committed views are in ``views/`` beside those of ``teq_asap7``. The figures
+below are those of the grade's sign-off in the release run of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``teq_asap7_1g2`` against ``teq_asap7`` (revision 1, release 1.2)
+   * - GDS and netlists
+     - placed and routed anew from the RTL of revision 1; cell area
+       3,953 um2 in sign-off's count, and 12.9% of the cells SLVT
+   * - LEF
+     - the same size, L outline, pin names, pin layers and pin shapes, and
+       no obstruction outside the outline (``make lef-compare``); the
+       obstructions inside the outline, the strip along the die edge
+       included, follow the grade's wires, so a chip that routes over the
+       macro must route again with this LEF
+   * - Liberty
+     - written from the grade's layout at SS, TT and FF, with the compute
+       ports' arcs at the new period, held to the layout within 5% over
+       the tables' grid
+   * - ``clk``
+     - 1.2 GHz (0.8334 ns), 25 ps of setup uncertainty; insertion delay
+       213 / 163 / 135 ps at SS / TT / FF against 214 / 163 / 135 ps, skew
+       at the registers 18 ps
+   * - port budgets
+     - the same shares of the ``clk`` period, so 291.7 ps for the converter
+       samples, 375.0 ps for the FFT outputs and 416.7 ps for the reference
+       on each side; AHB-Lite unchanged
+   * - power in the workload, typical corner
+     - 13.81 mW (clock tree 2.10, registers 5.72, logic 5.99, of all
+       leakage 0.04) against 11.56 mW at 1.0 GHz; static drop 0.58% of the
+       supply, 29% of the 2% budget, which leaves 1.42% to the chip's grid
+   * - scan
+     - the same eight chains and ports, with lengths 480, 480, 479, 480,
+       479, 480, 480 and 80 and an order of their own, so test patterns are
+       generated from the grade's netlist
+
+To use the grade, the chip sends ``clk`` at 1.2 GHz to the instances,
+reads the grade's LEF, Liberty and netlists in place of ``teq_asap7``'s,
+times the converter and FFT paths against the budgets above, and budgets
+13.81 mW and 0.58% of drop for each instance. The outline, pins, supply
+straps, fabric clock and scan clock are those of ``teq_asap7``, so the
+floorplan and the row of abutted instances are unchanged. Two abutted
+instances of the grade meet setup and hold across the seam at 1.2 GHz
+(``make flat-two KIT=asap7_1g2``: +338 ps setup and +274 ps hold at SS,
++581 ps and +120 ps at FF).
+
 The constraints in ``constraints/`` count every port budget from the clock
 tree's mean arrival at the registers, which they ask the timer for through a
 procedure of the sign-off installation. The standalone files state the same

@@ -270,6 +270,13 @@ output keeps its value for its margin after it.
    * - IHP SG13G2
      - 0.335 / 0.200 / 0.108 ns
      - 0.454 / 0.256 / 0.150 ns
+   * - ASAP7 speed grade 1.2 GHz
+     - 60 / 36 / 22 ps
+     - 111 / 73 / 49 ps
+
+The grade's figures come from ``make deliver KIT=asap7_1g2``, whose
+standalone constraints gave the committed ones' slacks within 0.0001% of the
+period at every mode and corner.
 
 Placement in a row
 ------------------

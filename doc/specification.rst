@@ -901,3 +901,15 @@ lef-compare`` checks. Utilization outside the notch must stay at or under
 ordered by clock leaf and the hold margins by path class are those of
 ``teq_asap7`` (Clocking and clock gating, Hold margins, Scan), with the same
 insertion delay of at most 350 ps and skew of at most 80 ps at every corner.
+
+At the chip
+~~~~~~~~~~~
+
+The chip sees the grade through its own views, which are written from its
+layout and differ from those of ``teq_asap7`` in every arc. The compute
+clock's insertion delay stays within the same limits (213 ps at SS against
+214 ps in release 1.2), so the chip's tree balances either macro to about
+the same figure. The workload power rises with the clock, from 11.6 to
+13.8 mW at the typical corner, and the static drop from the supply pins
+from 0.54% to 0.58%, both measured by sign-off (integration notes, Speed
+grade 1.2 GHz package).

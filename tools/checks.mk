@@ -251,7 +251,7 @@ views-cases: $(VIEW_CHECK_INPUTS) $(wildcard tests/cases/views_*.py)
 # views/ holds the copies that are committed.
 HANDOFF_VIEWS_DIR := $(CHECKS_DIR)/views
 HANDOFF_VIEWS_TARGET := make update-views KIT=$(KIT)$(if $(REV), REV=$(REV))
-VIEWS_COMMITTED_DIR := views$(if $(REV),/$(REV))
+VIEWS_COMMITTED_DIR := views$(if $(REV),/$(REV))$(if $(KIT_GRADE),/$(KIT_GRADE))
 
 handoff-views: views
 	@mkdir -p $(HANDOFF_VIEWS_DIR)

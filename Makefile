@@ -2,6 +2,7 @@
 KIT ?= asap7
 # a speed grade of a kit (asap7_1g2) has settings of its own that start from the kit's
 KIT_FAMILY := $(firstword $(subst _, ,$(KIT)))
+KIT_GRADE := $(patsubst $(KIT_FAMILY)_%,%,$(filter-out $(KIT_FAMILY),$(KIT)))
 KIT_SETTINGS := $(sort constraints/$(KIT_FAMILY).tcl constraints/$(KIT).tcl flow/$(KIT_FAMILY).tcl flow/$(KIT).tcl)
 THREADS ?= 8
 export KIT

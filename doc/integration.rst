@@ -181,7 +181,7 @@ Speed grade 1.2 GHz package
 ``build/asap7_1g2/deliver``, with the grade's name in place of the kit's in
 every file name (``teq_asap7_1g2.gds``, ``teq_asap7_1g2_SS.lib`` and so on).
 The macro inside is still ``teq``, with the function of revision 1. The
-committed views are in ``views/`` beside those of ``teq_asap7``. The figures
+committed views are in ``views/1g2/``. The figures
 below are those of the grade's sign-off in the release run of release 1.3.
 
 .. list-table::

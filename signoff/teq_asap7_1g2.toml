@@ -19,5 +19,5 @@ vars = { KIT = "asap7_1g2" }
 
 # hand-off views, renewed by make update-views KIT=asap7_1g2
 [[rebuilt]]
-committed = "views/teq_asap7_1g2*"
+committed = "views/1g2/teq_asap7_1g2*"
 built = "build/checks/asap7_1g2/views/teq_asap7_1g2*"

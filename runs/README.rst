@@ -350,3 +350,80 @@ standard-cell area without fill.
      - 0
      - 3,938 / 647,730 (sign-off)
      - release_1_2
+   * - release 1.2 at the grade's period (make speed-grade), clean rebuild of 382946e
+     - ASAP7
+     - f062451
+     - timing of the routed layout after its eco stage with the grade's constraints
+     - −116.5 ps
+     - −43.5 ns, 931 endpoints
+     -
+     -
+     -
+     - 3,972.0 (57.6%)
+     - speed_grade
+   * - synthesis and layout trials of the grade in scratch folders
+     - ASAP7
+     - f062451 to 53c74e2, one setting changed each
+     - synthesis to finish
+     - −42.5 to +22.7 ps (stage estimates)
+     -
+     -
+     -
+     -
+     - 57.1% to 58.2%
+     - speed_grade
+   * - first layout of the grade, pins by the pin placer
+     - ASAP7
+     - 53c74e2
+     - GDS, views; sign-off stopped once the LEF comparison showed 112 pins moved
+     - +16.0 ps (eco stage)
+     - 0
+     - +7.4 ps
+     - 0
+     -
+     - 3,991.7 (57.9%)
+     - speed_grade
+   * - the grade with the pins of teq_asap7, working build
+     - ASAP7
+     - c2f1f3d to a372c8f
+     - GDS, views, whole sign-off failing on the record check alone (no rows yet), every own check, DRC draws, package
+     - +30.6 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - 0; 84 of 84 windows reached
+     - 3,952.8 (sign-off), 57.8%
+     - speed_grade, drc_windows_1g2
+   * - first release run of 1.3, clean checkout with --release
+     - both, five levels
+     - 049c2d8
+     - layouts of all five levels (the four of release 1.2 equal to release 1.2's byte for byte); teq_asap7 SIGNOFF FAIL on the rebuilt check alone, as its views pattern took in the grade's views; run stopped there
+     - +45.1 ps (teq_asap7)
+     - 0
+     - +10.2 ps
+     -
+     - 0
+     - 3,938 (sign-off)
+     - release_1_3
+   * - CI on a clean clone with an empty home folder
+     - both, five levels
+     - b266b69
+     - passed in 1,082 s of its 20 minutes, beside the release run (load average about 30)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3
+   * - release 1.3, clean checkout with --release
+     - both, five levels
+     - b266b69
+     - SIGNOFF PASS with the release bars on all five levels, every own check, the grade's package
+     - +30.6 ps (grade), +45.1 ps / +0.485 ns
+     - 0
+     - +7.8 ps (grade), +10.2 ps / +0.074 ns
+     -
+     - 0
+     - 3,952.8 (grade), 3,938 / 647,730 (sign-off)
+     - release_1_3

@@ -45,7 +45,14 @@ committed beside it. The grade's views moved to ``views/1g2/`` (b266b69),
 and the run was stopped and started again at that commit.
 
 ``make deliver KIT=asap7_1g2`` then gathered the grade's package in the same
-checkout. @DELIVER@
+checkout. Its manifest names ``make deliver KIT=asap7_1g2`` at commit b266b69 and
+lists 16 files (GDS, LEF, the three Liberty views, both netlists, three SPEF
+and six standalone constraint files). The standalone constraints gave the
+committed ones' worst setup and hold within 0.0001% of the period at every
+mode and corner, and their three bad inputs were rejected. The hold margins
+at the ports in functional mode are 60 / 36 / 22 ps from the inputs and
+111 / 73 / 49 ps to the outputs at SS / TT / FF, those of the working build
+that the integration notes give.
 
 CI (``.ci/run`` on a clean clone of b266b69 with an empty home folder)
 passed in 1,082 s of its 20 minutes while the release run loaded the

@@ -312,9 +312,9 @@ deliver-package: handoff-views handoff standalone-sdc-check standalone-sdc-cases
 # windows in each run, and each --seed draws another. The draws run one at a
 # time, since each keeps every core busy, and runs/drc_windows*.rst, which
 # this target writes, says which windows they reached.
-DRC_GRADE := $(patsubst $(KIT_FAMILY)_%,_%,$(filter-out $(KIT_FAMILY),$(KIT)))
+DRC_GRADE := $(if $(KIT_GRADE),_$(KIT_GRADE))
 DRC_LEVEL := teq_$(KIT)$(REV_SUFFIX)
-DRC_PREFIX := $(BUILD)/drc/$(if $(REV),$(REV),$(if $(DRC_GRADE),$(DRC_GRADE:_%=%),r0))
+DRC_PREFIX := $(BUILD)/drc/$(or $(REV),$(KIT_GRADE),r0)
 DRC_DRAWS := default $(addprefix seed,1 2 3 4 5 6 7 8 $(if $(REV),,9 10 11))
 DRC_GDS := $(KIT_BUILD)/layout/final.gds
 DRC_RECORD := runs/drc_windows$(DRC_GRADE)$(REV_SUFFIX).rst

@@ -77,7 +77,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [limits]
-ir_drop_pct = 2
+# the instance's share of the chip's 2% static drop per rail, counted from
+# where the chip's straps meet its top straps; the chip's grid above takes
+# the other 0.5%
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M6"

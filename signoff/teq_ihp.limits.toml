@@ -76,7 +76,10 @@ driver = "sg13g2_buf_2"
 load_ff = 15.0
 
 [limits]
-ir_drop_pct = 2
+# the instance's share of the chip's 2% static drop per rail, counted from
+# where the chip's straps meet its top straps; the chip's grid above takes
+# the other 0.5%
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "Metal5"

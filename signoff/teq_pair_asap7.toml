@@ -18,9 +18,9 @@ report = "build/signoff/teq_asap7_r1/report.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/teq_pair_func.sdc"]
-vars = { KIT = "asap7" }
+vars = { KIT = "pair_asap7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/teq_pair_shift.sdc"]
-vars = { KIT = "asap7" }
+vars = { KIT = "pair_asap7" }

@@ -18,9 +18,9 @@ report = "build/signoff/teq_ihp_r1/report.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/teq_pair_func.sdc"]
-vars = { KIT = "ihp" }
+vars = { KIT = "pair_ihp" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/teq_pair_shift.sdc"]
-vars = { KIT = "ihp" }
+vars = { KIT = "pair_ihp" }

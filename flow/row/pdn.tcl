@@ -1,0 +1,54 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails of the ring's rows, and the supply ring that joins them
+define_pdn_grid -name row -voltage_domains CORE -pins $row_top_layer
+foreach layer $rail_layers {
+    add_pdn_stripe -grid row -layer $layer -width $rail_width -followpins -extend_to_core_ring
+}
+lassign $row_supply_ring_layers ring_horizontal ring_vertical
+add_pdn_ring -grid row -layers $row_supply_ring_layers -widths $row_supply_ring_width \
+    -spacings $row_supply_ring_spacing -core_offsets $row_supply_ring_offset
+
+# the chip's straps, at the specification's pitch and offset from the west
+# instance's origin, so that both instances see them at the same places
+# (pdngen counts the offset to a strap's centre from the rows' edge)
+set core [[ord::get_db_block] getCoreArea]
+if {$row_strap_axis eq "x"} {
+    set row_strap_offset [expr {fmod($origin_x + $row_strap_vdd - [$core xMin] / double($dbu), $row_strap_pitch)}]
+} else {
+    set row_strap_offset [expr {fmod($origin_y + $row_strap_vdd - [$core yMin] / double($dbu), $row_strap_pitch)}]
+}
+add_pdn_stripe -grid row -layer $row_strap_layer -width $row_strap_width \
+    -spacing [expr {$row_strap_vss - $row_strap_vdd - $row_strap_width}] \
+    -pitch $row_strap_pitch -offset $row_strap_offset -starts_with POWER -extend_to_core_ring
+if {$row_top_layer ne $row_strap_layer} {
+    add_pdn_stripe -grid row -layer $row_top_layer -width $row_top_width \
+        -spacing [expr {$row_top_pitch / 2 - $row_top_width}] -pitch $row_top_pitch \
+        -offset [expr {$row_top_pitch / 4 - $row_top_width / 2}] -extend_to_core_ring
+}
+
+set rail_top [lindex $rail_layers end]
+if {[llength $rail_layers] > 1} {
+    add_pdn_connect -grid row -layers $rail_layers
+}
+add_pdn_connect -grid row -layers [list $rail_top $ring_vertical]
+if {$row_strap_axis eq "x"} {
+    add_pdn_connect -grid row -layers [list $rail_top $row_strap_layer]
+}
+if {[llength $row_ring_strap_connect]} {
+    add_pdn_connect -grid row -layers $row_ring_strap_connect
+}
+add_pdn_connect -grid row -layers [list $ring_horizontal $ring_vertical]
+if {$row_top_layer ne $row_strap_layer} {
+    add_pdn_connect -grid row -layers [list $row_strap_layer $row_top_layer]
+}
+
+# each instance's top straps meet the chip's straps
+define_pdn_grid -name instances -macro -instances $instances -grid_over_boundary
+add_pdn_connect -grid instances -layers [list $macro_strap_layer $row_strap_layer] \
+    {*}[expr {[llength $macro_cut_pitch] ? [list -cut_pitch $macro_cut_pitch] : {}}]
+
+pdngen -failed_via_report $results/pdn_failed_vias.rpt

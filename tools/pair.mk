@@ -1,0 +1,74 @@
+# row of two abutted instances (teq_pair) on the kit of KIT: synthesis of the
+# row around the revision-1 macro, the layout stages and the GDS merge
+PAIR_KIT := pair_$(KIT_FAMILY)
+PAIR_BUILD := $(BUILD)/$(PAIR_KIT)
+PAIR_SYNTH := $(PAIR_BUILD)/synth
+PAIR_LAYOUT := $(PAIR_BUILD)/layout
+PAIR_NETLIST := $(PAIR_SYNTH)/teq_pair.v
+PAIR_SDC := constraints/teq_pair_func.sdc
+PAIR_THREADS ?= 4
+PAIR_STAGES := floorplan place cts route finish
+PAIR_VIEWS := $(wildcard views/r1/teq_$(KIT_FAMILY).lef views/r1/teq_$(KIT_FAMILY)_*.lib)
+PAIR_MACRO_SLOW_LIB := $(firstword $(filter %_SS.lib %_slow_1p08V_125C.lib,$(PAIR_VIEWS)))
+PAIR_SETTINGS := flow/$(PAIR_KIT).tcl flow/$(KIT_FAMILY).tcl flow/setup.tcl flow/reports.tcl \
+	constraints/$(PAIR_KIT).tcl constraints/$(KIT_FAMILY).tcl constraints/$(PAIR_KIT)_arrival.tcl \
+	constraints/teq_pair_budget.tcl $(PAIR_SDC) $(PAIR_VIEWS)
+
+PAIR_ENV = KIT=$(PAIR_KIT) RESULTS=$(abspath $(PAIR_LAYOUT)) THREADS=$(PAIR_THREADS) \
+	NETLIST=$(abspath $(PAIR_NETLIST)) SDC="$(abspath $(PAIR_SDC))"
+
+.PHONY: pair-synth pair-layout pair-arrival $(addprefix pair-,$(PAIR_STAGES))
+
+pair-synth: $(PAIR_NETLIST)
+pair-layout: $(PAIR_LAYOUT)/final.gds
+
+# the row holds no logic of its own: the two macros, joined by wires
+$(PAIR_NETLIST): rtl/teq_pair.sv $(PAIR_MACRO_SLOW_LIB) tools/pair.mk
+	@mkdir -p $(@D)
+	@gatesyn --top teq_pair $(addprefix --lib ,$(SYNTH_LIBERTY)) --lib $(PAIR_MACRO_SLOW_LIB) --threads 4 \
+		-o $@ rtl/teq_pair.sv > $(PAIR_SYNTH)/synth.log 2>&1 || { grep -E 'ERROR|Error' $(PAIR_SYNTH)/synth.log; rm -f $@; exit 1; }
+	@grep -E 'FLOW-040' $(PAIR_SYNTH)/synth.log
+
+# stages are redone when the content of an input changes
+pair_inputs.floorplan := $(PAIR_SETTINGS) $(PAIR_NETLIST) flow/row/floorplan.tcl flow/row/pdn.tcl
+pair_inputs.place := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/floorplan.odb flow/row/place.tcl
+pair_inputs.cts := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/place.odb flow/row/cts.tcl
+pair_inputs.route := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/cts.odb flow/row/route.tcl
+pair_inputs.finish := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/route.odb flow/row/finish.tcl
+
+define pair_stage
+pair-$(1): $(PAIR_LAYOUT)/$(1).odb
+$(PAIR_LAYOUT)/$(1).inputs: $$(pair_inputs.$(1)) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(pair_inputs.$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PAIR_LAYOUT)/$(1).odb: $(PAIR_LAYOUT)/$(1).inputs
+	@echo "layout $(PAIR_KIT) $(1): $(PAIR_LAYOUT)/$(1).log"
+	@rm -f $$@
+	@$(PAIR_ENV) laypnr -exit flow/row/$(1).tcl > $(PAIR_LAYOUT)/$(1).log 2>&1 || \
+		{ grep -E '^(FAIL|Error)|\[ERROR' $(PAIR_LAYOUT)/$(1).log | tail -20; rm -f $$@; exit 1; }
+	@grep -E '^(row|worst slack|tns)|violations = ' $(PAIR_LAYOUT)/$(1).log | tail -4 || true
+endef
+
+$(foreach stage,$(PAIR_STAGES),$(eval $(call pair_stage,$(stage))))
+
+# GDS merge with the instances' signed-off GDS, and the picture
+$(PAIR_LAYOUT)/final.gds: $(PAIR_LAYOUT)/finish.odb flow/layout_gds.py
+	@cd $(PAIR_LAYOUT) && klayout -zz -rd views=views.txt -rd layout_def=final.def -rd layout_gds=final.gds \
+		-rd picture=final.png -r $(abspath flow/layout_gds.py) > layout_gds.log 2>&1 || \
+		{ tail -5 layout_gds.log; rm -f final.gds; exit 1; }
+	@grep '^layout_gds' $(PAIR_LAYOUT)/layout_gds.log
+
+# The row's constraints take each instance's clock arrival from the
+# standalone constraints of the revision-1 level; the committed table must
+# equal the one made from them.
+PAIR_ARRIVAL_LOGS = $(wildcard $(BUILD)/checks/$(KIT_FAMILY)_r1/handoff/standalone/writer_*.log)
+pair-arrival:
+	$(MAKE) REV=r1 standalone-sdc
+	@mkdir -p $(PAIR_BUILD)
+	python3 handoff/pair_arrival.py $(PAIR_BUILD)/arrival.tcl "make pair-arrival KIT=$(KIT_FAMILY)" \
+		teq_$(KIT_FAMILY)_r1 $(PAIR_ARRIVAL_LOGS)
+	@cmp -s $(PAIR_BUILD)/arrival.tcl constraints/$(PAIR_KIT)_arrival.tcl || \
+		{ echo "pair-arrival: constraints/$(PAIR_KIT)_arrival.tcl differs from $(PAIR_BUILD)/arrival.tcl"; exit 1; }
+	@echo "pair-arrival: constraints/$(PAIR_KIT)_arrival.tcl is current"

@@ -92,21 +92,22 @@ signoff:
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* checks clock-targets closure-cases
+	$(MAKE) KIT=$* checks clock-targets closure-cases strap-crossings-check strap-crossings-cases
 
 # the speed grade, a layout of its own from the patched RTL, whose footprint
 # and pins must equal those of teq_asap7
 signoff-asap7_1g2: eco-source
 	$(MAKE) KIT=asap7_1g2 finish picture handoff-views
 	signoff run signoff/teq_asap7_1g2.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=asap7_1g2 checks clock-targets closure-cases equiv-final lef-compare-cases
+	$(MAKE) KIT=asap7_1g2 checks clock-targets closure-cases equiv-final lef-compare-cases strap-crossings-check \
+		strap-crossings-cases
 
 # revision 1 from the routed layout of revision 0, and its ECO netlist
 # proved equal to a synthesis of the patched RTL
 signoff-asap7-r1 signoff-ihp-r1: signoff-%-r1: eco-source
 	$(MAKE) KIT=$* REV=r1 synth finish handoff-views
 	signoff run signoff/teq_$*_r1.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final
+	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final strap-crossings-check
 
 # closure record of a level from its last sign-off, renewed by hand like the views
 SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)$(REV_SUFFIX)
@@ -135,6 +136,34 @@ closure-cases:
 	@python3 runs/closure_record.py $(CLOSURE_CASE_DIR)/hold_truncated $(CLOSURE_CASE_DIR)/record.rst \
 		> $(CLOSURE_CASE_DIR)/result.txt 2>&1; \
 		bash tests/reject.sh tests/cases/closure_hold_truncated.py $$? $(CLOSURE_CASE_DIR)/result.txt '^closure_record: error:'
+
+# Feed points of the level's static-drop run, where the chip's straps cross
+# its top straps. Revision 1 keeps the straps of revision 0, so it is checked
+# against the file of revision 0 and has none of its own.
+CROSSINGS_FILE := signoff/teq_$(KIT).crossings.toml
+CROSSINGS_DEF := $(KIT_BUILD)/layout/final.def
+CROSSINGS_DIR = $(CHECKS_DIR)/strap_crossings
+CROSSINGS := python3 handoff/strap_crossings.py --kit $(KIT_FAMILY) --command "make strap-crossings KIT=$(KIT)"
+.PHONY: strap-crossings strap-crossings-check strap-crossings-cases
+strap-crossings:
+	@test -z "$(REV)" || { echo "strap_crossings: error: revision $(REV) uses $(CROSSINGS_FILE) of revision 0"; exit 1; }
+	$(CROSSINGS) $(CROSSINGS_DEF) $(CROSSINGS_FILE)
+
+strap-crossings-check:
+	@rm -rf $(CROSSINGS_DIR) && mkdir -p $(CROSSINGS_DIR)
+	$(CROSSINGS) $(CROSSINGS_DEF) $(CROSSINGS_DIR)/crossings.toml
+	@diff $(CROSSINGS_FILE) $(CROSSINGS_DIR)/crossings.toml > $(CROSSINGS_DIR)/diff.txt \
+		|| { echo "strap_crossings: FAIL: $(CROSSINGS_FILE) differs from $(CROSSINGS_DEF)"; head -10 $(CROSSINGS_DIR)/diff.txt; exit 1; }
+	@echo "strap_crossings: $(CROSSINGS_FILE) matches $(CROSSINGS_DEF)"
+
+strap-crossings-cases: $(wildcard tests/cases/strap_crossings_*.py)
+	@for case in tests/cases/strap_crossings_*.py; do \
+		dir=$(CROSSINGS_DIR)/$$(basename $$case .py); rm -rf $$dir; mkdir -p $$dir; \
+		python3 $$case $(KIT_FAMILY) $(CROSSINGS_DEF) $$dir/final.def || exit 1; \
+		if cmp -s $(CROSSINGS_DEF) $$dir/final.def; then echo "$$case: changes nothing"; exit 1; fi; \
+		$(CROSSINGS) $$dir/final.def $$dir/crossings.toml > $$dir/result.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir/result.txt '^strap_crossings: error:' || exit 1; \
+	done
 
 # Footprint of a level's hand-off LEF against the committed LEF of teq_asap7:
 # outline, pins and the obstructions outside the rows. Each case edits a copy

@@ -1,4 +1,4 @@
-include = ["signoff/teq_asap7.limits.toml", "signoff/faults.toml", "signoff/common.toml"]
+include = ["signoff/teq_asap7.limits.toml", "signoff/faults.toml", "signoff/common.toml", "signoff/teq_asap7.crossings.toml"]
 design = "designs/teq_asap7.json"
 
 [files]

@@ -1,5 +1,5 @@
 # speed grade 1.2 GHz, a new layout of revision 1's RTL on the outline of teq_asap7
-include = ["signoff/teq_asap7_1g2.limits.toml", "signoff/faults_r1.toml", "signoff/common.toml"]
+include = ["signoff/teq_asap7_1g2.limits.toml", "signoff/faults_r1.toml", "signoff/common.toml", "signoff/teq_asap7_1g2.crossings.toml"]
 design = "designs/teq_asap7_1g2.json"
 
 [files]

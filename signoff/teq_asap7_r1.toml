@@ -1,5 +1,5 @@
 # revision 1, an ECO on the routed layout of revision 0
-include = ["signoff/teq_asap7.limits.toml", "signoff/faults_r1.toml", "signoff/common.toml"]
+include = ["signoff/teq_asap7.limits.toml", "signoff/faults_r1.toml", "signoff/common.toml", "signoff/teq_asap7.crossings.toml"]
 design = "designs/teq_asap7_r1.json"
 
 [files]

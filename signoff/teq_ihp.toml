@@ -1,4 +1,4 @@
-include = ["signoff/teq_ihp.limits.toml", "signoff/faults.toml", "signoff/common.toml"]
+include = ["signoff/teq_ihp.limits.toml", "signoff/faults.toml", "signoff/common.toml", "signoff/teq_ihp.crossings.toml"]
 design = "designs/teq_ihp.json"
 
 [files]

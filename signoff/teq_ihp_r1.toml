@@ -1,5 +1,5 @@
 # revision 1, an ECO on the routed layout of revision 0
-include = ["signoff/teq_ihp.limits.toml", "signoff/faults_r1.toml", "signoff/common.toml"]
+include = ["signoff/teq_ihp.limits.toml", "signoff/faults_r1.toml", "signoff/common.toml", "signoff/teq_ihp.crossings.toml"]
 design = "designs/teq_ihp_r1.json"
 
 [files]

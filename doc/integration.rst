@@ -212,8 +212,10 @@ below are those of the grade's sign-off in the release run of release 1.3.
        on each side; AHB-Lite unchanged
    * - power in the workload, typical corner
      - 13.81 mW (clock tree 2.10, registers 5.72, logic 5.99, of all
-       leakage 0.04) against 11.56 mW at 1.0 GHz; static drop 0.58% of the
-       supply, 29% of the 2% budget, which leaves 1.42% to the chip's grid
+       leakage 0.04) against 11.56 mW at 1.0 GHz; static drop 0.70% of the
+       supply from the chip's strap crossings against 0.65%, within the
+       instance's 1.5% (Power; runs record Static drop at the chip's strap
+       crossings)
    * - scan
      - the same eight chains and ports, with lengths 480, 480, 479, 480,
        479, 480, 480 and 80 and an order of their own, so test patterns are
@@ -222,8 +224,8 @@ below are those of the grade's sign-off in the release run of release 1.3.
 To use the grade, the chip sends ``clk`` at 1.2 GHz to the instances,
 reads the grade's LEF, Liberty and netlists in place of ``teq_asap7``'s,
 times the converter and FFT paths against the budgets above, and budgets
-13.81 mW and 0.58% of drop for each instance. The outline, pins, supply
-straps, fabric clock and scan clock are those of ``teq_asap7``, so the
+13.81 mW for each instance. The outline, pins, supply straps, fabric clock
+and scan clock are those of ``teq_asap7``, so the
 floorplan and the row of abutted instances are unchanged. Two abutted
 instances of the grade meet setup and hold across the seam at 1.2 GHz
 (``make flat-two KIT=asap7_1g2``: +338 ps setup and +274 ps hold at SS,
@@ -348,11 +350,15 @@ of ``clk`` and ``hclk``, with both clocks running.
 Power
 -----
 
-The supply pins are the top straps (M6 on ASAP7, TopMetal1 on IHP), which the
-chip's straps cross. Sign-off measures the block's own static drop from its
-supply pins at the workload's power. The drops of the chip and the block add
-up, so the block takes its share of the 2% budget per rail, and the chip's
-grid must keep its own drop to each instance's supply pins within the rest.
+The supply pins are the top straps (M6 on ASAP7, TopMetal1 on IHP). The
+chip's straps must cross them at the layer, width, pitch and offsets that the
+specification fixes for every chip (specification, The chip's straps), and
+be joined to them at every crossing of their own net. The chip's 2% of static
+drop per rail is shared out between the levels (specification, Static drop).
+Each instance takes 1.5% from those crossings, and sign-off feeds its supply
+there alone. The chip's grid must keep its own drop from the chip's supply
+pins down to the crossings of every instance within 0.5%, at the power below
+for each instance.
 
 .. list-table::
    :header-rows: 1
@@ -363,18 +369,17 @@ grid must keep its own drop to each instance's supply pins within the rest.
    * - power in the sustained workload (typical corner)
      - 11.6 mW
      - 56.6 mW
-   * - static drop from the supply pins, worse rail
-     - 0.54%
-     - 0.20%
-   * - share of the 2% budget per rail
-     - 27%
-     - 10%
-   * - left to the chip's grid, per rail
-     - 1.46%
-     - 1.80%
-   * - supply strap pitch
+   * - static drop from the crossings, worse rail
+     - 0.65% (VSS)
+     - 0.21% (VDD)
+   * - top strap pitch
      - 5.4 um
      - 72.96 um
+
+The drops are those of revision 1 and of revision 0, which share their
+straps, as sign-off measured them on the layouts of release 1.3 (runs record
+Static drop at the chip's strap crossings). The speed grade's figures are
+given under Speed grade 1.2 GHz package.
 
 Fill and density
 ----------------

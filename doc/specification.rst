@@ -708,6 +708,61 @@ they cross it. The TopMetal1 pitch therefore sets each rail's span. The
 measured drops are given in the README with the run that made them. No grid
 runs over the notch.
 
+The chip's straps
+~~~~~~~~~~~~~~~~~
+
+Every chip that places the macro runs its supply straps across the macro's
+top straps at the places below, which are measured from the macro's origin
+(the lower-left corner of the LEF's SIZE box) and repeat at the pitch. The
+pitch is a quarter of the width on ASAP7 and an eighth of the height on IHP,
+so instances that abut at the macro's width or height see the straps at the
+same places. VDD lies a quarter of a pitch into each pitch and VSS three
+quarters, on the manufacturing grid. Each chip strap is joined by vias to
+every top strap of its own net that it crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip strap
+     - ASAP7
+     - IHP SG13G2
+   * - layer
+     - M7, vertical
+     - TopMetal2, horizontal
+   * - width
+     - 0.544 um
+     - 10 um
+   * - pitch of each net
+     - 17.604 um
+     - 169.155 um
+   * - VDD centre
+     - x = 4.401 + k · 17.604 um
+     - y = 42.29 + k · 169.155 um
+   * - VSS centre
+     - x = 13.203 + k · 17.604 um
+     - y = 126.865 + k · 169.155 um
+   * - pairs over the macro
+     - 4 (k = 0 to 3)
+     - 8 (k = 0 to 7)
+   * - crossings with the top straps, VDD / VSS
+     - 72 / 72
+     - 90 / 93
+
+The chip's straps that pass over the notch meet only the top straps beyond
+it.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop from a chip's supply pins to any cell must stay within 2% of
+the supply per rail. The drops of the chip's grid and of the macro add, so
+the limit is shared out. The macro may drop 1.5% per rail from the points
+where the chip's straps cross its top straps, and the chip's grid 0.5% from
+its supply pins down to those points. Sign-off of each macro level feeds the
+supply at those crossings alone, so the top straps between them count
+toward the macro's share. The feed points are generated from the routed
+layout.
+
 Revisions
 ---------
 
@@ -910,6 +965,6 @@ layout and differ from those of ``teq_asap7`` in every arc. The compute
 clock's insertion delay stays within the same limits (213 ps at SS against
 214 ps in release 1.2), so the chip's tree balances either macro to about
 the same figure. The workload power rises with the clock, from 11.6 to
-13.8 mW at the typical corner, and the static drop from the supply pins
-from 0.54% to 0.58%, both measured by sign-off (integration notes, Speed
-grade 1.2 GHz package).
+13.8 mW at the typical corner, and the static drop from the chip's strap
+crossings from 0.65% to 0.70%, both measured by sign-off (integration notes,
+Speed grade 1.2 GHz package).

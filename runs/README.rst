@@ -427,3 +427,14 @@ standard-cell area without fill.
      - 0
      - 3,952.8 (grade), 3,938 / 647,730 (sign-off)
      - release_1_3
+   * - static drop fed at the chip's strap crossings
+     - both, five levels
+     - 8489ee4
+     - power and ir of sign-off on the layouts of release 1.3, both passed on every level
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_crossings

@@ -1,5 +1,5 @@
 # two abutted instances of revision 1 on ASAP7, signed off as a hierarchy
-include = ["signoff/teq_pair_asap7.limits.toml"]
+include = ["signoff/teq_pair_asap7.limits.toml", "signoff/teq_pair_asap7.ports.toml"]
 design = "designs/teq_pair_asap7.json"
 
 [files]
@@ -24,3 +24,4 @@ vars = { KIT = "pair_asap7" }
 name = "shift"
 sdc = ["constraints/teq_pair_shift.sdc"]
 vars = { KIT = "pair_asap7" }
+

@@ -1,5 +1,5 @@
 # two abutted instances of revision 1 on IHP SG13G2, signed off as a hierarchy
-include = ["signoff/teq_pair_ihp.limits.toml"]
+include = ["signoff/teq_pair_ihp.limits.toml", "signoff/teq_pair_ihp.ports.toml"]
 design = "designs/teq_pair_ihp.json"
 
 [files]

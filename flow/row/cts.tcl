@@ -38,6 +38,7 @@ repair_timing -setup
 repair_hold $hold_margin
 detailed_placement
 estimate_parasitics -placement
+global_connect
 check_placement -verbose
 
 # results

@@ -22,6 +22,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # checks
+global_connect
 check_placement -verbose
 check_supplies
 check_constraints

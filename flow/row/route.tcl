@@ -18,6 +18,7 @@ repair_limits global_routing
 repair_timing -setup
 repair_hold $hold_margin
 detailed_placement
+global_connect
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt

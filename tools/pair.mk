@@ -17,7 +17,7 @@ PAIR_SETTINGS := flow/$(PAIR_KIT).tcl flow/$(KIT_FAMILY).tcl flow/setup.tcl flow
 PAIR_ENV = KIT=$(PAIR_KIT) RESULTS=$(abspath $(PAIR_LAYOUT)) THREADS=$(PAIR_THREADS) \
 	NETLIST=$(abspath $(PAIR_NETLIST)) SDC="$(abspath $(PAIR_SDC))"
 
-.PHONY: pair-synth pair-layout pair-arrival $(addprefix pair-,$(PAIR_STAGES))
+.PHONY: pair-synth pair-layout pair-arrival pair-port-bounds pair-table-cases $(addprefix pair-,$(PAIR_STAGES))
 
 pair-synth: $(PAIR_NETLIST)
 pair-layout: $(PAIR_LAYOUT)/final.gds
@@ -72,3 +72,28 @@ pair-arrival:
 	@cmp -s $(PAIR_BUILD)/arrival.tcl constraints/$(PAIR_KIT)_arrival.tcl || \
 		{ echo "pair-arrival: constraints/$(PAIR_KIT)_arrival.tcl differs from $(PAIR_BUILD)/arrival.tcl"; exit 1; }
 	@echo "pair-arrival: constraints/$(PAIR_KIT)_arrival.tcl is current"
+
+# The row's port bounds for sign-off follow from the same table; the
+# committed file must equal the one made from it.
+pair-port-bounds:
+	@mkdir -p $(PAIR_BUILD)
+	python3 handoff/pair_port_bounds.py constraints/$(PAIR_KIT)_arrival.tcl constraints/$(KIT_FAMILY).tcl \
+		$(PAIR_BUILD)/ports.toml "make pair-port-bounds KIT=$(KIT_FAMILY)" $(if $(filter asap7,$(KIT_FAMILY)),0.001,1)
+	@cmp -s $(PAIR_BUILD)/ports.toml signoff/teq_$(PAIR_KIT).ports.toml || \
+		{ echo "pair-port-bounds: signoff/teq_$(PAIR_KIT).ports.toml differs from $(PAIR_BUILD)/ports.toml"; exit 1; }
+	@echo "pair-port-bounds: signoff/teq_$(PAIR_KIT).ports.toml is current"
+
+# bad inputs of both generators: a cut log line, a log with one clock, a
+# table entry without its early arrival
+pair-table-cases:
+	@mkdir -p $(PAIR_BUILD)/cases
+	@for case in tests/cases/pair_arrival_*.log; do \
+		log=$(PAIR_BUILD)/cases/$$(basename $$case .log).txt; \
+		python3 handoff/pair_arrival.py $(PAIR_BUILD)/cases/arrival.tcl case teq $$case > $$log 2>&1; \
+		bash tests/reject.sh $$case $$? $$log '^pair_arrival: error:' || exit 1; \
+	done
+	@for case in tests/cases/pair_port_bounds_*.tcl; do \
+		log=$(PAIR_BUILD)/cases/$$(basename $$case .tcl).txt; \
+		python3 handoff/pair_port_bounds.py $$case constraints/$(KIT_FAMILY).tcl $(PAIR_BUILD)/cases/ports.toml case 1 > $$log 2>&1; \
+		bash tests/reject.sh $$case $$? $$log '^pair_port_bounds: error:' || exit 1; \
+	done

@@ -15,7 +15,11 @@ LAYOUT_ENV = KIT=$(KIT) \
 LAYOUT_COMMON := flow/setup.tcl flow/$(KIT).tcl flow/reports.tcl $(LAYOUT_SDC) constraints/$(KIT).tcl \
 	$(filter-out flow/$(KIT).tcl constraints/$(KIT).tcl,$(KIT_SETTINGS))
 
-layout_inputs.floorplan := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/regions.tcl
+# a speed grade's floorplan takes its pins from the LEF named in its settings
+LAYOUT_PIN_REFERENCE := $(shell sed -n 's/^set pin_reference //p' $(filter flow/%,$(KIT_SETTINGS)))
+
+layout_inputs.floorplan := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/regions.tcl \
+	$(LAYOUT_PIN_REFERENCE)
 layout_inputs.place := $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
 layout_inputs.cts := $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb flow/cts.tcl flow/scan.tcl
 layout_inputs.route := $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb flow/route.tcl

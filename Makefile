@@ -87,7 +87,7 @@ doc/images/teq_$(KIT)$(REV_SUFFIX).png: $(KIT_BUILD)/layout/final_floorplan.png
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2
 signoff:
-	$(MAKE) -k signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2
+	$(MAKE) -k signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2 record-figures-cases
 
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views

@@ -2,11 +2,9 @@
 
 CHECKS_DIR := $(BUILD)/checks/$(KIT)$(REV_SUFFIX)
 CHECKS_THREADS := 4
-CHECKS_JSON := designs/teq_$(KIT)$(REV_SUFFIX).json
 CHECKS_LAYOUT := $(KIT_BUILD)/layout
-CHECKS_RTL = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(CHECKS_JSON))
 CHECKS_PERIODS = $(shell python3 -c 'import json, sys; \
-	print(*(round(1000 * clock["period_ns"]) for clock in json.load(open(sys.argv[1]))["clocks"]))' $(CHECKS_JSON))
+	print(*(round(1000 * clock["period_ns"]) for clock in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 
 # Zero-delay four-state runs of the simulator. The run scripts add the top
 # module's name, the source list and the plusargs.
@@ -73,7 +71,7 @@ RESET_X_SYNTH ?= $(KIT_BUILD)/synth/teq.v
 RESET_X_FINAL ?= $(CHECKS_LAYOUT)/final.v
 
 reset-x: $(CHECKS_DIR)/models/models.txt
-	$(call reset_x_run,$(CHECKS_DIR)/reset_x/rtl,$(CHECKS_RTL))
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x/rtl,$(RTL_FILES))
 
 reset-x-synth: $(CHECKS_DIR)/models/models.txt
 	@test -s $(RESET_X_SYNTH) || { echo "reset_x: no netlist $(RESET_X_SYNTH) (make synth)"; exit 1; }
@@ -89,10 +87,10 @@ reset-x-cases: $(CHECKS_DIR)/models/models.txt
 	@for case in tests/cases/reset_x_*.sed; do \
 		name=$$(basename $$case .sed); module=$${name#reset_x_}; module=$${module%%_*}; \
 		dir=$(CHECKS_DIR)/reset_x/$$name; mkdir -p $$dir; \
-		source=$$(printf '%s\n' $(CHECKS_RTL) | grep "/teq_$$module.sv$$"); \
+		source=$$(printf '%s\n' $(RTL_FILES) | grep "/teq_$$module.sv$$"); \
 		sed -f $$case $$source > $$dir/teq_$$module.sv; \
 		if cmp -s $$source $$dir/teq_$$module.sv; then echo "$$case: changes nothing in $$source"; exit 1; fi; \
-		{ echo tests/reset_x/teq_reset_x_tb.sv; printf '%s\n' $(CHECKS_RTL) | sed "s|^$$source$$|$$dir/teq_$$module.sv|"; \
+		{ echo tests/reset_x/teq_reset_x_tb.sv; printf '%s\n' $(RTL_FILES) | sed "s|^$$source$$|$$dir/teq_$$module.sv|"; \
 			sed 's/^/-v /' $(CHECKS_DIR)/models/models.txt; } > $$dir/sources.f; \
 		bash tests/reset_x/run_reset_x.sh $$dir $$dir/sources.f $(word 1,$(CHECKS_PERIODS)) $(word 2,$(CHECKS_PERIODS)) \
 			$(CHECKS_SIM) > $$dir/result.txt 2>&1; \

@@ -28,7 +28,7 @@ set klayout_props $platform/KLayout/asap7.lyp
 # DFFHQx4 has no scan twin, and the x1p and xp cells crowd the pins
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set buffer_cell BUFx2_ASAP7_75t_R
-set slvt_pattern *_ASAP7_75t_SL
+set vt_patterns {RVT *_ASAP7_75t_R LVT *_ASAP7_75t_L SLVT *_ASAP7_75t_SL}
 
 # synthesis
 # Every threshold is read with RVT first, and the leakier twins count 12%

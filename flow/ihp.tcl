@@ -13,7 +13,7 @@ set klayout_props $platform/sg13g2.lyp
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 set buffer_cell sg13g2_buf_2
-set slvt_pattern ""
+set vt_patterns {}
 
 # floorplan
 set site CoreSite

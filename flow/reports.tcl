@@ -56,20 +56,37 @@ proc report_utilization {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set cells 0
     set area 0.0
-    set slvt 0
     set logic 0
+    set other 0
+    foreach {vt pattern} $::vt_patterns { set vt_count($vt) 0 }
     foreach inst [$block getInsts] {
         if {[is_fill $inst]} continue
         incr cells
         set area [expr {$area + [cell_area $inst]}]
         if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
         incr logic
-        if {[string match $::slvt_pattern [[$inst getMaster] getName]]} { incr slvt }
+        set master [[$inst getMaster] getName]
+        set matched 0
+        foreach {vt pattern} $::vt_patterns {
+            if {[string match $pattern $master]} {
+                incr vt_count($vt)
+                set matched 1
+                break
+            }
+        }
+        if {!$matched} { incr other }
     }
     set core [row_area]
     puts [format "utilization: %d cells, %.1f um2 in %.1f um2 of rows outside the notch, %.1f%%" $cells $area $core [expr {100 * $area / $core}]]
-    if {$::slvt_pattern ne ""} {
-        puts [format "slvt share: %d of %d cells, %.1f%%" $slvt $logic [expr {100.0 * $slvt / $logic}]]
+
+    # threshold shares of the cells without fill and taps
+    if {[llength $::vt_patterns]} {
+        set shares {}
+        foreach {vt pattern} $::vt_patterns {
+            lappend shares [format "%s %d (%.1f%%)" [string tolower $vt] $vt_count($vt) [expr {100.0 * $vt_count($vt) / $logic}]]
+        }
+        if {$other} { lappend shares [format "other %d (%.1f%%)" $other [expr {100.0 * $other / $logic}]] }
+        puts "vt share: [join $shares {, }] of $logic cells"
     }
 
     foreach region [$block getRegions] {

@@ -63,7 +63,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	@$(LAYOUT_ENV) $$(layout_env.$(1)) $(LAYOUT_TOOL) -exit $$(or $$(layout_script.$(1)),flow/$(1).tcl) \
 		> $(LAYOUT_DIR)/$(1).log 2>&1 || \
 		{ grep -E '^(FAIL|Error)|\[ERROR' $(LAYOUT_DIR)/$(1).log | tail -20; rm -f $$@; exit 1; }
-	@grep -E '^(worst slack|tns|utilization|slvt share|region|scan: chain|eco|revision)' $(LAYOUT_DIR)/$(1).log || true
+	@grep -E '^(worst slack|tns|utilization|vt share|region|scan: chain|eco|revision)' $(LAYOUT_DIR)/$(1).log || true
 endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))

@@ -438,3 +438,14 @@ standard-cell area without fill.
      -
      -
      - ir_crossings
+   * - every layout rebuilt with the threshold counts in the stage reports
+     - both, five levels
+     - b266b69 with the stage reports' threshold counts
+     - GDS of all five levels, final DEF and netlist equal to release 1.3's byte for byte
+     - as release 1.3
+     -
+     -
+     -
+     -
+     - 3,972.0 / 647,726 (finish report)
+     - threshold_report

@@ -6,8 +6,8 @@ on IHP SG13G2. The chip places one instance for each port, side by side in
 rows, with the reference bus passing from each instance's east edge to the
 next one's west edge. The ports and the register map are given in the
 Arriswise-TEQ interface document. Figures in these notes are those of the
-sign-off of commit bba73e3, with the eco stage (README, Results), unless a
-section names another run.
+sign-off of commit bba73e3, with the eco stage (runs record Release 1.0),
+unless a section names another run.
 
 Views
 -----

@@ -216,3 +216,122 @@ bad constraint files were rejected on each.
     teq_ihp.gds	57207086	d010432fcfc31f918aacb01868fd565e5a3ec748763198882c8ad95e180bafbb
     teq_ihp.lef	330372	f2160ac90cc58b141e5e535d01c6f17bed491471d1d6a4f7a52b8fda7a98c79b
     standalone_sdc: PASS, 6 cases
+
+Targets of revision 1
+---------------------
+
+Each figure names the run that made it: *R* is the release run above,
+*E* the ECO of ``make finish REV=r1`` at b0e68ad (runs record Revision 1:
+HOLD_TARGET as a functional ECO), *D* the DRC draws of sign-off's DRC with
+seeds on the layout built at b0e68ad, recorded at 757329f (runs record DRC
+windows of ``teq_asap7_r1``). The routed revision-1 macro on ASAP7, with its
+cells coloured by placement region, is ``doc/images/teq_asap7_r1.png``, and on IHP
+``doc/images/teq_ihp_r1.png``. The new cells are too few to see at that
+scale.
+
+.. list-table:: Targets of revision 1
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - ASAP7
+     - IHP SG13G2
+     - Run
+   * - Sign-off verdict, release bars
+     - SIGNOFF PASS
+     - PASS, 31 checks
+     - PASS, 32 checks
+     - R
+   * - Compute clock, worst setup slack
+     - slack ≥ 0
+     - +53.8 ps
+     - +0.194 ns
+     - R
+   * - Worst hold slack, every mode and corner
+     - ≥ 0
+     - +15.4 ps
+     - +0.112 ns
+     - R
+   * - Cells added, removed, resized, moved (frozen check)
+     - 17 / 16 added, none of the others
+     - 17, 0, 0, 0
+     - 16, 0, 0, 0
+     - R
+   * - Nets routed again (frozen check)
+     - at most 55 / 54
+     - 41
+     - 49
+     - R
+   * - Ports, pins, pin order, outline, placement of release 1.0
+     - unchanged
+     - unchanged
+     - unchanged
+     - R
+   * - Touched endpoints, worst setup / hold
+     - ≥ 0; hold ≥ 20 ps / 0.1 ns
+     - +155.3 / +43.4 ps
+     - +0.209 / +0.236 ns
+     - E
+   * - ECO netlist against a synthesis of the patched RTL (own check)
+     - equivalent
+     - equivalent
+     - equivalent
+     - R
+   * - Fault ``hold_target_lost`` and the seven of release 1.0
+     - each caught
+     - 8 of 8
+     - 8 of 8
+     - R
+   * - Coverage of the patched RTL, lines and branches
+     - at least 90% each
+     - 100%, 98.8%
+     - 100%, 98.8%
+     - R
+   * - Mutants of the patched RTL caught, all and control
+     - at least 85% and 70%
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - R
+   * - Scan flush through all 8 chains (own check)
+     - pass
+     - pass, chain 4 of 481
+     - pass, chain 3 of 480
+     - R
+   * - Reset check, views, two instances, clock targets (own checks)
+     - pass
+     - pass
+     - pass
+     - R
+   * - Power in the workload, static IR drop
+     - ≤ 2% per rail
+     - 11.99 mW, 0.43%
+     - 57.30 mW, 0.22%
+     - R
+   * - Cell area
+     -
+     - 4,114.4 um2
+     - 649,947 um2
+     - R
+   * - DRC windows with layout reached by a draw, markers judged
+     - every window, 0
+     - 84 of 84, 0
+     - the whole die in each run
+     - D
+
+Known weaknesses
+----------------
+
+Revision 1 closed on both kits with its specification and design review, the
+patch of RTL, model and testbench with the bench run that sets HOLD_TARGET,
+the ECO script with the plan's goals, the frozen check, equivalence, the
+fault that loses HOLD_TARGET, every own check, the views in ``views/r1/``,
+the package, and the DRC draws over every window that holds layout. These
+weaknesses were known at the release, beyond those of release 1.0:
+
+* on IHP the read path of the revision bit ID[8] through the new OR gate is
+  now the worst setup path, +0.194 ns against +0.235 ns in release 1.0;
+* no proof shows that revision 1 with ``HOLD_TARGET`` at 0 equals revision 0,
+  and the eleven bench runs that do not set it and the equivalence of the
+  layout with the patched RTL stand for it;
+* the second CTRL write inside a software-stop drain, reached only at a fast
+  ``hclk`` (bench run 6), is not combined with ``HOLD_TARGET``.

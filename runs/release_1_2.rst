@@ -206,6 +206,145 @@ and were never reached. The GDS of the draws comes from the working build
 folder, whose final DEF and netlist equal the release run's byte for byte
 (compared for every level; the GDS differs in its time stamps).
 
+Targets
+-------
+
+Each figure names the run that made it: *R* is the release run above, *P*
+``make deliver`` of both kits in the same checkout after that run, *D* the
+DRC draws of sign-off's DRC with seeds on the same layouts built in the
+working build folder (runs records DRC windows of ``teq_asap7`` and of
+``teq_asap7_r1``). The eco stage's hold figures are its own timing after the
+repair (runs record Hold repair by path class).
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - ASAP7
+     - IHP SG13G2
+     - Run
+   * - Sign-off verdict, release bars
+     - SIGNOFF PASS
+     - PASS, 30 checks
+     - PASS, 31 checks
+     - R
+   * - Compute clock, worst setup slack
+     - 1.0 GHz / 166 MHz, slack ≥ 0
+     - +45.1 ps
+     - +0.485 ns
+     - R
+   * - Worst hold slack, every mode and corner
+     - ≥ 0
+     - +10.2 ps
+     - +0.074 ns
+     - R
+   * - Hold of paths from the ports, fast corner (eco stage)
+     - ≥ 20 ps / 0.1 ns
+     - +22.5 ps
+     - +0.108 ns
+     - R
+   * - Hold of internal paths, fast corner (eco stage)
+     - ≥ 1 ps / 0.001 ns
+     - +10.2 ps
+     - +0.074 ns
+     - R
+   * - Utilization outside the notch (finish stage report)
+     - ≤ 58.0%
+     - 57.6%
+     - 57.8%
+     - R
+   * - Power in the workload (typical corner)
+     - ≤ 11.99 / 57.30 mW
+     - 11.56 mW
+     - 56.60 mW
+     - R
+   * - ``clk`` insertion delay (slow corner), skew at the registers
+     - ≤ 350 ps / 2.7 ns, ≤ 80 ps / 0.5 ns
+     - 214 ps, 25 ps
+     - 1.59 ns, 0.22 ns
+     - R
+   * - Insertion delay and skew of both clocks at every corner (own check)
+     - as above
+     - pass, worst 220.5 ps and 33.6 ps
+     - pass, worst 1.59 ns and 0.22 ns
+     - R
+   * - Port-register skew from the mean arrival (sign-off)
+     - 5% or 30 ps / 2% or 300 ps
+     - 11.5 ps
+     - 114 ps
+     - R
+   * - Static IR drop from the supply pins
+     - ≤ 2% per rail
+     - 0.54%
+     - 0.20%
+     - R
+   * - Cell area (sign-off), hold cells
+     -
+     - 3,938 um2, 285
+     - 647,730 um2, 172
+     - R
+   * - Liberty views against the macro, over a grid of their tables (own check)
+     - within 5%
+     - pass, worst arc at 49% of its allowance
+     - pass, worst arc at 53% of its allowance
+     - R
+   * - Two abutted instances, across the seam (own check)
+     - setup and hold met
+     - +470 ps setup, +122 ps hold
+     - +2.79 ns setup, +0.54 ns hold
+     - R
+   * - Standalone constraints against the committed ones, every mode and corner (own check, ``make deliver``)
+     - within 2% of the period
+     - 0.0000%
+     - 0.0000%
+     - P
+   * - Scan flush through all 8 chains, reset check, faults (own checks, sign-off)
+     - pass, each fault caught
+     - pass, 7 of 7
+     - pass, 7 of 7
+     - R
+   * - Revision 1: verdict, setup, hold
+     - SIGNOFF PASS, ≥ 0
+     - PASS (31 checks), +45.1 ps, +10.2 ps
+     - PASS (32 checks), +0.483 ns, +0.074 ns
+     - R
+   * - Revision 1: cells added, removed, resized, moved; nets routed again
+     - 17 / 16 added, none of the others; at most 55 / 54
+     - 17, 0, 0, 0; 42
+     - 16, 0, 0, 0; 42
+     - R
+   * - Revision 1: ECO netlist against a synthesis of the patched RTL, faults
+     - equivalent, each caught
+     - equivalent, 8 of 8
+     - equivalent, 8 of 8
+     - R
+   * - DRC windows with layout reached by a draw, markers judged (both revisions)
+     - every window, 0
+     - 84 of 84, 0, on each revision
+     - the whole die in each run
+     - D
+
+CI passed on a clean clone of 382946e in 853 s. Commits after 382946e
+change records and documents only.
+
+Known weaknesses
+----------------
+
+The release closed on both kits the diagnosis of hold by class, the margins
+by class with their derivation, the scan order by clock leaf, the hold cells,
+the placement without its repair passes' buffers, the revision made again on
+the new layout, every sign-off and own check, the views and the DRC draws of
+both ASAP7 levels. These weaknesses were known at the release:
+
+* the ASAP7 worst setup slack is +45.1 ps, 8.7 ps less than in release 1.1,
+  and the move of the clock-tree or route stage that slowed the path was not
+  isolated;
+* the ASAP7 static IR drop rose from 0.43% to 0.54% of the supply, and the
+  skew at the registers from 16 to 25 ps, both well within their limits;
+* the scan order inside each chain changed, so test patterns of release 1.1
+  do not apply to this netlist.
+
 Not run or not checked
 ----------------------
 

@@ -126,3 +126,27 @@ energy of the same workload rises by 4%. The grade has 347 more cells and
 2% more wire, and its lower thresholds leak 2.4 times as much, which is still
 under 0.3% of the power at the typical corner. How much of the 4% each part
 takes was not split out.
+
+Known weaknesses
+----------------
+
+The release closed the diagnosis of release 1.2 at the grade's period by path
+class and the plan, the grade's specification section, synthesis at its
+period with the thresholds priced alike, the pins and outline of
+``teq_asap7`` with a LEF comparison that fails on a moved pin, the grade's
+layout, sign-off with the release bars and every own check, its views,
+package and DRC draws, and CI's function checks and early sign-off of the
+grade. These weaknesses were known at the release:
+
+* the grade's obstructions inside the outline, the strip along the die edge
+  included, differ from those of ``teq_asap7``, so a chip that routes over
+  the macro must route again with the grade's LEF;
+* the grade fills 57.8% of its rows outside the notch at finish, 0.2 points
+  under the limit, with no room for a larger ECO;
+* the grade's workload power is 13.81 mW at the typical corner, 19% above
+  ``teq_asap7`` at 1.0 GHz, and its leakage was not reduced by swapping
+  cells with slack back to higher thresholds;
+* the grade's floorplan read its pins from ``views/teq_asap7.lef``, which was
+  not among the floorplan stage's digested inputs, and the stage reports gave
+  the SLVT share alone (both mended after the release, runs record Threshold
+  shares in the stage reports).

@@ -223,3 +223,72 @@ register map and collision table.
        with HOLD_TARGET held at 0 against revision 0.
      - the bench on both revision-1 levels; ``make equiv-final REV=r1`` and
        sign-off's equiv
+
+Row of two abutted instances
+----------------------------
+
+The plan for the row (two instances of revision 1 abutted on each kit and
+signed off as a hierarchy with hardened blocks) was read against the
+requirements, the sign-off command's help and the released views before the
+row was built. Each row below names the run that covers it and whether that
+run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - The row has no registers, so sign-off counts a row port's delays from
+       the row's clock port, while the instances' Liberty holds each input to
+       the clock at the instance's registers. A 0% minimum input delay at the
+       row's port fails hold at every instance input by the row's tree plus
+       the instance's insertion delay.
+     - serious
+     - The row's limits fix no port budget. The row's constraints give each
+       port its instance's budget counted from the instance's clock pin
+       (``-reference_pin``) plus the instance's own arrival at the register
+       its budget counts from, at each corner (specification, Row of two
+       abutted instances).
+     - the row's sign-off timing in both modes (ASAP7 run in the runs record
+       Row of two instances, first layouts); the flat run against the
+       instances' budgets is not yet made
+   * - W2
+     - The release run would fail the record check on the rows, which have no
+       rows in the runs table.
+     - serious
+     - The rows' figures are to be recorded from a whole working-build
+       sign-off with ``--record`` before the release commit.
+     - not yet run: no whole sign-off of a row has passed
+   * - W3
+     - The views are written with ``scan_mode`` and ``scan_en`` held at 0, so
+       they carry no arc of the scan ports and no shift-mode arc of
+       ``rst_n``, and the row's shift mode would be timed without them.
+     - serious
+     - Views that also carry the shift mode's arcs, held to the macro within
+       5% in each mode.
+     - the views check in both modes and the row's shift-mode timing; the
+       row's first timing run with the release-1.3 views shows the fault
+       (``rst_n`` at both instances unconstrained)
+   * - W4
+     - Sign-off's ASAP7 DRC prefers windows with the row's own signal wires,
+       which the seam lacks, so a seam window is drawn in only a few percent
+       of the draws.
+     - serious
+     - Time one draw, run draws side by side, and draw until every seam
+       window is reached.
+     - not yet run
+   * - W5
+     - Each instance level was fed along the whole length of its top straps,
+       while in a row they are fed only where the chip's straps cross them,
+       so the strap metal in between was counted by neither level.
+     - serious
+     - The specification fixes the chip's straps over the instance (The
+       chip's straps), and each instance level is fed at those crossings.
+     - every instance level's drop fed at the crossings (runs record Static
+       drop from the chip's strap crossings); the row's own drop is not yet
+       run

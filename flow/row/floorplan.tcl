@@ -103,7 +103,8 @@ foreach bterm [$block getBTerms] {
     lassign [lindex $pins 0] layer
     set owner [lindex [lmap iterm [$net getITerms] { expr {[[$iterm getInst] getName] in $instances ? [$iterm getInst] : [continue]} }] 0]
     set notch_east [expr {[[$owner getBBox] xMin] + round($notch_width * $dbu) - 2 * round($pin_pitch_vertical * $dbu)}]
-    if {$y < $notch_top} {
+    set bottom [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 2 }]]
+    if {$bottom <= $notch_top} {
         # notch pins: on the south edge below the notch
         set edge south
     } elseif {$layer eq $pin_layer_horizontal && $x <= $west_x + $pitch_x} {

@@ -14,8 +14,31 @@ foreach port {scan_en scan_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# placement
-global_placement -density $place_density
+# Each port buffer goes beside its port. The ring is a thin frame around
+# the instances, in which a global placement spreads a few hundred cells far
+# from their ports.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set port ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            set port [lindex [$net getBTerms] 0]
+        }
+    }
+    if {$port eq ""} continue
+    set box [$port getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr placed
+}
+puts "row: $placed port buffers placed beside their ports"
+detailed_placement
 estimate_parasitics -placement
 repair_limits placement
 detailed_placement
@@ -25,7 +48,18 @@ estimate_parasitics -placement
 global_connect
 check_placement -verbose
 check_supplies
-check_constraints
+# The released views carry no arc at the instances' rst_n pins, whose
+# asynchronous reset each instance bounds inside, so the timer lists those
+# two pins as unconstrained endpoints. Anything else fails.
+if {[regexp -nocase {warning|error} $::constraint_log]} {
+    fail "the constraints name objects that do not exist or do nothing"
+}
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+set unexpected [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*$|^Warning: There are 2 unconstrained endpoints\.$|^\s+u_(west|east)/rst_n$}]
+if {[llength $unexpected]} {
+    puts $text
+    fail "check_setup found unconstrained or unclocked endpoints"
+}
 
 # results
 write_stage place

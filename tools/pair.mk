@@ -97,3 +97,20 @@ pair-table-cases:
 		python3 handoff/pair_port_bounds.py $$case constraints/$(KIT_FAMILY).tcl $(PAIR_BUILD)/cases/ports.toml case 1 > $$log 2>&1; \
 		bash tests/reject.sh $$case $$? $$log '^pair_port_bounds: error:' || exit 1; \
 	done
+
+# The seam nets have no wire by design, so sign-off's parasitics check counts
+# them as unrouted; this check stands in for them. The cases move the east
+# instance by one site and give one seam net a wire.
+PAIR_MACRO_LEF := views/r1/teq_$(KIT_FAMILY).lef
+.PHONY: pair-seam pair-seam-cases
+pair-seam: $(PAIR_LAYOUT)/final.gds
+	python3 handoff/seam_check.py $(PAIR_LAYOUT)/final.def $(PAIR_MACRO_LEF)
+
+pair-seam-cases: $(PAIR_LAYOUT)/final.gds
+	@mkdir -p $(PAIR_BUILD)/cases
+	@for case in tests/cases/seam_*.py; do \
+		name=$$(basename $$case .py); \
+		python3 $$case $(PAIR_LAYOUT)/final.def $(PAIR_BUILD)/cases/$$name.def || exit 1; \
+		python3 handoff/seam_check.py $(PAIR_BUILD)/cases/$$name.def $(PAIR_MACRO_LEF) > $(PAIR_BUILD)/cases/$$name.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $(PAIR_BUILD)/cases/$$name.txt '^seam_check: FAIL' || exit 1; \
+	done

@@ -968,3 +968,112 @@ the same figure. The workload power rises with the clock, from 11.6 to
 13.8 mW at the typical corner, and the static drop from the chip's strap
 crossings from 0.65% to 0.70%, both measured by sign-off (integration notes,
 Speed grade 1.2 GHz package).
+
+Row of two abutted instances
+----------------------------
+
+The levels ``teq_pair_asap7`` and ``teq_pair_ihp`` place two instances of
+revision 1 side by side, as a chip places a row, and are signed off as a
+hierarchy in which each instance is the hardened block of its kit's
+revision-1 level. The top module ``teq_pair`` holds ``u_west`` and
+``u_east``. The reference enters at ``u_west``, runs from its ``ref_out_*``
+to ``u_east``'s ``ref_in_*`` pin to pin at the seam, with no cell or wire of
+the row between them, and leaves at ``u_east``. Both instances share ``clk``,
+``hclk``, ``rst_n``, ``hresetn``, ``scan_en`` and ``scan_mode``. Every other
+port of an instance is a port of the row, named with the instance's side
+(``rx_west_data``, ``fft_east_valid``, ``ahb_west_sel``, ``scan_east_in``).
+
+Floorplan
+~~~~~~~~~
+
+The instances abut at one instance's width, so the reference pins meet.
+Around them the row adds a ring that holds its port buffers, one clock
+buffer for each clock, the supply ring and, on ASAP7, the taps. Each ring is
+rounded so that the instances' origins keep the pitch of every routing track
+(0.432 um across and 2.16 um up on ASAP7, one track across and one row up on
+IHP), so the instances' pins stay on the row's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - ASAP7
+     - IHP SG13G2
+   * - west and east
+     - 3.024 um
+     - 15.36 um
+   * - south
+     - 4.32 um
+     - 15.12 um
+   * - north
+     - 6.48 um
+     - 22.68 um
+   * - die
+     - 146.88 x 116.64 um
+     - 1827.84 x 1391.04 um
+
+Each port lies on the die's edge next to the instance pin that it feeds:
+north-edge pins straight above, notch pins on the south edge below the
+notch, and the reference on the west and east edges at the pins' heights. A
+shared port lies midway between the two instances' pins. Each port buffer
+is placed beside its port. No cell of the row lies inside an instance's
+outline, and the notches hold only the row's wires to the notch pins.
+
+Power grid of the row
+~~~~~~~~~~~~~~~~~~~~~
+
+The row's straps are the chip's straps of the section The chip's straps, at
+the same pitch and offsets from the west instance's origin, so the east
+instance, one width further, sees them at the same places. On ASAP7 they run
+on M7 over the whole row and are joined to the instances' M6 straps, and M8
+straps 1.6 um wide at a pitch of 21.6 um carry the row's supply pins across
+them. On IHP the TopMetal2 straps are the row's supply pins. The rails of the
+ring's rows join a supply ring between the rows and the die's edge (M6 and M5
+on ASAP7, Metal5 and Metal4 on IHP), which meets the straps where they
+cross it.
+
+Port delays
+~~~~~~~~~~~
+
+Each port keeps its instance's budget (Floorplan and the integration notes'
+Clocks), which counts from the clock's mean arrival at the instance's
+registers. The row has no registers of its own, so it states each delay
+against the clock at the instance's clock pin, whose arrival the row's tree
+gives, and adds the instance's own arrival at the register that its
+standalone constraints count the budget from:
+
+* input, latest: share · period + late arrival
+* input, earliest: early arrival
+* output, latest: share · period − late arrival
+* output, earliest: − early arrival
+
+Sign-off's sessions hold one corner each and take that corner's arrivals.
+The layout flow's sessions hold the slow and the fast corner at once, so
+they take the slow corner's late and the fast corner's early arrival. The
+arrivals of revision 1 are generated from its standalone constraints (``make
+pair-arrival``), and the port bounds of the sign-off configuration from
+them (``make pair-port-bounds``), each holding at every corner.
+
+.. list-table:: Arrival at the budget's register, late / early, function mode
+   :header-rows: 1
+
+   * - Clock
+     - ASAP7 SS / TT / FF (ps)
+     - IHP slow / typical / fast (ns)
+   * - ``clk``
+     - 229.0 / 199.6, 174.0 / 152.3, 144.7 / 125.5
+     - 1.663 / 1.505, 1.059 / 0.958, 0.719 / 0.650
+   * - ``hclk``
+     - 67.6 / 57.5, 50.3 / 43.1, 40.8 / 35.2
+     - 0.509 / 0.461, 0.321 / 0.291, 0.214 / 0.194
+
+Clocks
+~~~~~~
+
+Each clock has one buffer of the row, midway between the two instances'
+clock pins, which lie one instance width apart, so both branches are mirror
+images and both instances see one insertion delay. The row's tree may add at
+most 60 ps on ASAP7 and 0.5 ns on IHP to the instance's insertion delay,
+which keeps the sum within the instance's limit of 350 ps and 2.7 ns, and
+the skew across the registers of both instances is held to 80 ps and
+0.5 ns.

@@ -51,6 +51,7 @@ set macro_cut_pitch {}
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set top_layer TopMetal1
+set antenna_diode sg13g2_antennanp
 
 # the instances' own views
 lappend cell_lefs $macro_lef

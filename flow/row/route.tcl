@@ -23,6 +23,16 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
 
+# The row's wires into the notch pins are long, and the instances' LEF
+# gives their pins no diode, so diodes go beside the pins where the kit has
+# antenna rules.
+if {[info exists antenna_diode]} {
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+    global_connect
+    detailed_placement
+    check_placement -verbose
+}
+
 # detailed route
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]

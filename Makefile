@@ -51,13 +51,17 @@ include $(sort $(wildcard tools/*.mk))
 # four cores busy, so they run side by side, and so do the layouts; each one's
 # output is printed whole when it ends. Revision 1 is not placed in CI, so its
 # early sign-off reads the synthesized netlist of the patched RTL and judges
-# no taps.
+# no taps. Each row is placed around the committed views of revision 1 and
+# gets the early sign-off too.
 CI_LEVELS := asap7 ihp asap7_r1 ihp_r1 asap7_1g2
 CI_KITS := asap7 ihp asap7_1g2
-.PHONY: ci ci-kit $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-kit-,$(CI_KITS))
+CI_PAIRS := asap7 ihp
+.PHONY: ci ci-kit ci-pair $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-kit-,$(CI_KITS)) \
+	$(addprefix ci-pair-,$(CI_PAIRS))
 ci: eco-source
 	$(MAKE) -j$(words $(CI_LEVELS)) --output-sync=target $(addprefix ci-function-,$(CI_LEVELS))
-	$(MAKE) -j$(words $(CI_KITS)) --output-sync=target $(addprefix ci-kit-,$(CI_KITS))
+	$(MAKE) -j$(words $(CI_KITS) $(CI_PAIRS)) --output-sync=target $(addprefix ci-kit-,$(CI_KITS)) \
+		$(addprefix ci-pair-,$(CI_PAIRS))
 
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	signoff run signoff/teq_$*.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/$*/function
@@ -74,6 +78,13 @@ ifeq ($(KIT),$(KIT_FAMILY))
 	signoff run signoff/teq_$(KIT)_r1.toml --early $(RELEASE_BUILD)/r1/synth/teq.v --out $(CI_DIR)/$(KIT)_r1/early
 endif
 	$(MAKE) check-floorplan check-floorplan-cases check-flow check-flow-cases
+
+$(addprefix ci-pair-,$(CI_PAIRS)): ci-pair-%:
+	$(MAKE) ci-pair KIT=$*
+
+ci-pair:
+	$(MAKE) pair-port-bounds pair-table-cases pair-synth pair-place
+	signoff run signoff/teq_pair_$(KIT).toml --early $(BUILD)/pair_$(KIT)/layout/place.def --out $(CI_DIR)/pair_$(KIT)/early
 
 # small layout pictures for the documents
 .PHONY: picture

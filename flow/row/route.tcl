@@ -36,6 +36,17 @@ if {[info exists antenna_diode]} {
 # detailed route
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]
+
+# antennas that the router's own layer changes left, each round routed again
+if {[info exists antenna_diode]} {
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas $antenna_diode -ratio_margin 20
+        global_connect
+        detailed_placement
+        detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+            -top_routing_layer [lindex [split $signal_layers -] 1]
+    }
+}
 check_antennas -report_file $results/antenna.rpt
 
 # results

@@ -114,3 +114,25 @@ pair-seam-cases: $(PAIR_LAYOUT)/final.gds
 		python3 handoff/seam_check.py $(PAIR_BUILD)/cases/$$name.def $(PAIR_MACRO_LEF) > $(PAIR_BUILD)/cases/$$name.txt 2>&1; \
 		bash tests/reject.sh $$case $$? $(PAIR_BUILD)/cases/$$name.txt '^seam_check: FAIL' || exit 1; \
 	done
+
+# Insertion delay from the row's clock port to both instances' registers,
+# and skew across both, at every corner: the row's own arrival at each
+# instance's clock pin, in a session a corner with the row's extracted
+# wires, plus the instance's register latency from its macro tables.
+PAIR_CORNERS = $(if $(filter asap7,$(KIT_FAMILY)),SS TT FF,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
+PAIR_INSTANCE_TABLES = $(foreach corner,$(PAIR_CORNERS),$(corner) $(firstword $(wildcard \
+	$(BUILD)/checks/$(KIT_FAMILY)_r1/handoff/func/macro_$(corner).tsv $(BUILD)/checks/$(KIT_FAMILY)_r1/handoff/macro_$(corner).tsv)))
+.PHONY: pair-clock-targets
+pair-clock-targets: $(PAIR_LAYOUT)/final.gds
+	@rm -f $(PAIR_BUILD)/clocks.log
+	@for corner in $(PAIR_CORNERS); do \
+		KIT=$(KIT_FAMILY) THREADS=4 CORNER=$$corner MACRO_LEF=$(PAIR_MACRO_LEF) \
+		MACRO_LIB=views/r1/teq_$(KIT_FAMILY)_$$corner.lib DEF=$(PAIR_LAYOUT)/final.def SDC=$(PAIR_SDC) \
+		openroad -no_splash -exit handoff/pair_clocks.tcl >> $(PAIR_BUILD)/clocks.log 2>&1 || \
+		{ tail -5 $(PAIR_BUILD)/clocks.log; exit 1; }; \
+	done
+	python3 tests/clock_targets/pair_targets.py $(KIT_FAMILY) $(PAIR_BUILD)/clocks.log $(PAIR_INSTANCE_TABLES)
+	@for case in tests/cases/pair_clocks_*_$(KIT_FAMILY).log; do \
+		python3 tests/clock_targets/pair_targets.py $(KIT_FAMILY) $$case $(PAIR_INSTANCE_TABLES) > $(PAIR_BUILD)/clock_case.log 2>&1; \
+		bash tests/reject.sh $$case $$? $(PAIR_BUILD)/clock_case.log '^pair_targets: FAIL' || exit 1; \
+	done

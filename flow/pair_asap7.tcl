@@ -49,6 +49,8 @@ set row_supply_ring_offset 0.192
 set row_ring_strap_connect {}
 set macro_strap_layer M6
 set macro_cut_pitch {0.34 0.08}
+# the stacks from the rails to M7 keep their V6 cuts 45 nm apart
+set row_rail_cut_pitch {0.078 0.078}
 
 # routing
 set signal_layers M2-M7

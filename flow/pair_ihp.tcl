@@ -46,6 +46,7 @@ set row_supply_ring_offset 1.0
 set row_ring_strap_connect {Metal4 TopMetal2}
 set macro_strap_layer TopMetal1
 set macro_cut_pitch {}
+set row_rail_cut_pitch {}
 
 # routing
 set signal_layers Metal2-TopMetal1

@@ -36,7 +36,8 @@ if {[llength $rail_layers] > 1} {
 }
 add_pdn_connect -grid row -layers [list $rail_top $ring_vertical]
 if {$row_strap_axis eq "x"} {
-    add_pdn_connect -grid row -layers [list $rail_top $row_strap_layer]
+    add_pdn_connect -grid row -layers [list $rail_top $row_strap_layer] \
+        {*}[expr {[llength $row_rail_cut_pitch] ? [list -cut_pitch $row_rail_cut_pitch] : {}}]
 }
 if {[llength $row_ring_strap_connect]} {
     add_pdn_connect -grid row -layers $row_ring_strap_connect

@@ -449,3 +449,14 @@ standard-cell area without fill.
      -
      - 3,972.0 / 647,726 (finish report)
      - threshold_report
+   * - rows of two instances, first layouts
+     - both, rows
+     - c553b5a and later
+     - sign-off in parts: layout, timing, decks and levels pass but ASAP7 drc (V6 spacing, mended), IHP antenna (pending) and parasitics (tool row)
+     - +99.6 ps / +0.986 ns
+     - 0
+     - +120.2 ps / +0.650 ns
+     -
+     -
+     -
+     - row_first

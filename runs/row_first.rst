@@ -1,0 +1,129 @@
+Row of two instances, first layouts
+===================================
+
+The rows ``teq_pair_asap7`` and ``teq_pair_ihp`` were laid out for the first
+time from the committed views of revision 1 (release 1.3) with ``make
+pair-layout KIT=asap7`` and ``KIT=ihp`` (flow/row, specification, Row of two
+abutted instances). Each row holds the two instances, one buffer at each of
+its 360 ports, one clock buffer for each clock, the taps on ASAP7 and the
+fill. Sign-off ran on them in parts (``signoff run
+signoff/teq_pair_KIT.toml --only ...``), with every layout, timing and deck
+check and the levels check, but without the function checks, power and
+static drop, whose bench was not yet in the repository.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP SG13G2
+   * - die
+     - 146.88 x 116.64 um
+     - 1827.84 x 1391.04 um
+   * - router markers after detailed routing
+     - 2 (vias onto two notch pins)
+     - 0
+   * - worst setup slack of the flow, slow corner
+     - +63.4 ps
+     - +0.781 ns
+   * - row tree on ``clk``, slow / typical / fast
+     - 27.0 / 20.3 / 16.3 ps
+     - 0.172 / 0.110 / 0.074 ns
+   * - insertion to the registers of both instances, slow
+     - 247.5 ps (limit 350)
+     - 1.766 ns (limit 2.7)
+   * - skew over both instances, slow
+     - 37.9 ps (limit 80)
+     - 0.239 ns (limit 0.5)
+
+The clock figures come from ``make pair-clock-targets``, which adds the
+row's own arrival at each instance's clock pin, extracted in a session a
+corner, to the instance's register latency. The one buffer of each clock
+stands midway between the two clock pins, and its two branches arrive
+within 0.01 ps of each other at every corner.
+
+Sign-off in parts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ASAP7
+     - IHP SG13G2
+   * - placement, macros, grid
+     - pass
+     - pass
+   * - routing
+     - pass
+     - pass
+   * - antenna
+     - no rules in the kit
+     - fail, 7 notch nets (pending)
+   * - drc
+     - fail, then see below
+     - pass
+   * - lvs
+     - pass
+     - pass
+   * - corners, slack, clocks, electrical, sdc, constrained, exceptions
+     - pass
+     - pass
+   * - parasitics
+     - open (tool row)
+     - open (tool row)
+   * - levels
+     - pass
+     - pass
+
+The worst slacks in sign-off were +99.6 ps setup (``scan_west_in[0]`` into
+``u_west``) and +120.2 ps hold at the slow corner on ASAP7, and +0.986 ns
+setup and +0.650 ns hold at the slow corner on IHP, all in function mode.
+
+Findings
+--------
+
+*Port budgets.* A first run without port bounds in the configuration failed
+the sdc check on every port (no bound gives ``input_ns``). The bounds are now
+generated from the instances' arrival table (``make pair-port-bounds``), each
+holding at every corner, and the check passes on both rows.
+
+*Seam nets.* The 21 nets from ``u_west``'s ``ref_out_*`` to ``u_east``'s
+``ref_in_*`` have no wire, since the pins touch, and sign-off's parasitics
+check counts them as unrouted (21 of 875 loaded nets on ASAP7, 21 of 822 on
+IHP). The row requires exactly this, so the item is a tool row in the
+pending list, and ``make pair-seam`` stands in: each seam net has the two
+pins alone, no wire, and touching shapes. It rejects a row with the east
+instance one site away and a seam net with a wire.
+
+*Port buffers.* The first IHP run placed the buffers by global placement,
+which spread them along the thin ring up to a millimetre from their ports,
+and its notch ports went to the north edge because the notch's top-edge pins
+reach above the notch. Buffers now stand beside their ports, and notch pins
+are found by their lower edge.
+
+*V6 spacing.* Sign-off's ASAP7 DRC found 644 V6 spacing markers at the via
+stacks from the north ring's rails to the M7 straps. The stacks now keep a
+cut pitch of 0.078 um.
+
+*IHP antennas.* The wires from the south ports into the notch pins run up to
+280 um, and seven of them break the cumulative ratio at the instances' notch
+pins (280 against 200 on Metal2). The notch holds no rows, so the diodes of
+the router's repair stand in the ring. The flow's own check, after three
+rounds of repair, finds three seam nets instead, whose ratio comes from the
+two instances' pin areas alone. Both are open: rows in the notches, outside
+the L outline, would let buffers and diodes stand beside the pins.
+
+*Shift mode.* The released views carry no arc at ``rst_n``, so the flow's
+check lists the instances' ``rst_n`` pins as unconstrained and lets only
+those two pass. Sign-off's constrained check passes in both modes.
+
+Not run
+-------
+
+The function checks, power and static drop of the rows, the flat run of the
+row's own netlist, the DRC windows on the seam and a whole sign-off of
+either row. The row's own static drop (0.5%) is therefore unmeasured.

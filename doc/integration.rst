@@ -306,6 +306,15 @@ slack at FF on ASAP7, and +2.79 ns and +0.54 ns on IHP. Inside the row, the
 worst hold slack at the fast corner is +10.2 ps on ASAP7, as in one instance,
 and +0.074 ns on IHP.
 
+The levels ``teq_pair_asap7`` and ``teq_pair_ihp`` build such a row of two
+instances of revision 1 from these views (specification, Row of two abutted
+instances). Their ports keep each instance's budget, counted from the
+instance's clock pin plus the instance's own arrival at its registers, and
+one clock buffer midway between the two clock pins gives both instances the
+same arrival (27.0 ps on ASAP7 and 0.172 ns on IHP at the slow corner, runs
+record Row of two instances, first layouts). A chip that buffers its clock
+the same way keeps the skew over both instances at the instance's own.
+
 Clocks
 ------
 

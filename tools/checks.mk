@@ -264,27 +264,60 @@ update-views: handoff-views
 	@mkdir -p $(VIEWS_COMMITTED_DIR)
 	cp $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef $(HANDOFF_VIEWS_DIR)/teq_$(KIT)_*.lib $(VIEWS_COMMITTED_DIR)/
 
-# two abutted instances, flat, with each instance's own parasitics
-# $(1) corner, $(2) case file or empty
-define flat_two_run
-	$(CHECKS_LAYOUT_ENV) CORNER=$(1) CASE=$(2) NETLIST=$(HANDOFF_NETLIST) PAIR=$(HANDOFF_DIR)/teq_pair.v \
-		SPEF=$(HANDOFF_DIR)/teq_$(1).spef $(CHECKS_LAYOUT_TOOL) handoff/flat_two.tcl
-endef
-
+# two abutted instances, flat: the routed row of revision 1 with its own
+# parasitics, or for a level that no row holds, a generated wrapper with each
+# instance's parasitics alone
+FLAT_DIR := $(HANDOFF_DIR)/flat_two
 FLAT_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(HANDOFF_DIR)/teq_$(corner).spef)
+FLAT_CASE_PATTERN := '^FAIL: .* across the seam misses'
 
-flat-two: $(HANDOFF_DIR)/teq_pair.v $(FLAT_SPEFS) handoff/flat_two.tcl
-	@mkdir -p $(HANDOFF_DIR)/flat_two
-	@failed=0; for corner in $(FLAT_CORNERS); do \
-		log=$(HANDOFF_DIR)/flat_two/$$corner.log; \
-		$(call flat_two_run,$$corner,) > $$log 2>&1 || failed=1; \
-		grep -E '^(flat_two|FAIL)' $$log || { echo "flat_two: $$corner: no result in $$log"; failed=1; }; \
-	done; exit $$failed
+ifeq ($(REV)_$(KIT),r1_$(KIT_FAMILY))
+FLAT_ROW := $(BUILD)/pair_$(KIT)
+FLAT_ROW_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_ROW)/parasitics/teq_pair_$(corner).spef)
+FLAT_MODES := func shift
 
-flat-two-cases: $(HANDOFF_DIR)/teq_pair.v $(FLAT_SPEFS) handoff/flat_two.tcl
-	@mkdir -p $(HANDOFF_DIR)/flat_two
+# The row's layout is taken as it stands (make pair-layout), as the
+# instance's is for the hand-off.
+$(FLAT_ROW)/layout/final.def $(FLAT_ROW)/layout/final.v:
+	@echo "flat_two: $@ is missing (make pair-layout KIT=$(KIT))"; exit 1
+
+# the row's own wires of each corner, around the instances' abstracts
+$(FLAT_ROW)/parasitics/teq_pair_%.spef: $(FLAT_ROW)/layout/final.def handoff/row_extract.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(CHECKS_OPEN_ENV) CORNER=$* MACRO_LEF=views/r1/teq_$(KIT).lef DEF=$< SPEF=$@ $(CHECKS_OPEN_TOOL) \
+		handoff/row_extract.tcl > $(@D)/extract_$*.log 2>&1 || { tail -5 $(@D)/extract_$*.log; rm -f $@; exit 1; }
+	@test -s $@
+
+# $(1) corner, $(2) mode, $(3) case file or empty
+define flat_two_run
+	$(CHECKS_LAYOUT_ENV) CORNER=$(1) MODE=$(2) CASE=$(3) NETLIST=$(HANDOFF_NETLIST) ROW=$(FLAT_ROW)/layout/final.v \
+		ROW_SPEF=$(FLAT_ROW)/parasitics/teq_pair_$(1).spef SPEF=$(HANDOFF_DIR)/teq_$(1).spef \
+		$(CHECKS_LAYOUT_TOOL) handoff/flat_two.tcl
+endef
+FLAT_INPUTS := $(FLAT_SPEFS) $(FLAT_ROW_SPEFS) $(FLAT_ROW)/layout/final.v handoff/flat_two.tcl
+else
+FLAT_MODES := func
+
+# $(1) corner, $(2) mode (func alone), $(3) case file or empty
+define flat_two_run
+	$(CHECKS_LAYOUT_ENV) CORNER=$(1) CASE=$(3) NETLIST=$(HANDOFF_NETLIST) PAIR=$(HANDOFF_DIR)/teq_pair.v \
+		SPEF=$(HANDOFF_DIR)/teq_$(1).spef $(CHECKS_LAYOUT_TOOL) handoff/flat_wrapper.tcl
+endef
+FLAT_INPUTS := $(FLAT_SPEFS) $(HANDOFF_DIR)/teq_pair.v handoff/flat_wrapper.tcl
+endif
+
+flat-two: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+		log=$(FLAT_DIR)/$${corner}_$$mode.log; \
+		$(call flat_two_run,$$corner,$$mode,) > $$log 2>&1 || failed=1; \
+		grep -E '^(flat_two|FAIL)' $$log || { echo "flat_two: $$corner $$mode: no result in $$log"; failed=1; }; \
+	done; done; exit $$failed
+
+flat-two-cases: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
 	@for case in tests/cases/flat_two_*.tcl; do \
-		log=$(HANDOFF_DIR)/flat_two/$$(basename $$case .tcl).log; \
-		$(call flat_two_run,$(word 1,$(FLAT_CORNERS)),$$case) > $$log 2>&1; \
-		bash tests/reject.sh $$case $$? $$log '^FAIL: .* across the seam misses' || exit 1; \
+		log=$(FLAT_DIR)/$$(basename $$case .tcl).log; \
+		$(call flat_two_run,$(word 1,$(FLAT_CORNERS)),func,$$case) > $$log 2>&1; \
+		bash tests/reject.sh $$case $$? $$log $(FLAT_CASE_PATTERN) || exit 1; \
 	done

@@ -255,8 +255,9 @@ run has been made.
        its budget counts from, at each corner (specification, Row of two
        abutted instances).
      - the row's sign-off timing in both modes (ASAP7 run in the runs record
-       Row of two instances, first layouts); the flat run against the
-       instances' budgets is not yet made
+       Row of two instances, first layouts); the flat run of the routed row
+       against the instances' budgets, passed on both kits in both modes
+       (runs record Flat timing of the routed row)
    * - W2
      - The release run would fail the record check on the rows, which have no
        rows in the runs table.

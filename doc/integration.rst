@@ -300,11 +300,14 @@ latest 35% of the ``clk`` period after it, and at the earliest the input hold
 margin given under Package before it.
 
 The flat timing run of two abutted instances (``make flat-two``) times the
-seam at the slow and fast corners. On the layout of release 1.2 the worst
-path across the seam has +470 ps of setup slack at SS and +122 ps of hold
-slack at FF on ASAP7, and +2.79 ns and +0.54 ns on IHP. Inside the row, the
-worst hold slack at the fast corner is +10.2 ps on ASAP7, as in one instance,
-and +0.074 ns on IHP.
+routed row of revision 1 (``REV=r1``) from its own netlist and parasitics,
+with each instance's routed netlist and parasitics, at the slow and fast
+corners in both modes and under the row's constraints. The worst path across
+the seam has +468.5 ps of setup slack at SS and +121.9 ps of hold slack at FF
+on ASAP7, and +2.783 ns and +0.541 ns on IHP. Inside the row, the worst hold
+slack at the fast corner is +10.2 ps on ASAP7 and +0.074 ns on IHP, as in one
+instance (runs record Flat timing of the routed row). Levels that no row
+holds are timed as two instances joined by a generated wrapper.
 
 The levels ``teq_pair_asap7`` and ``teq_pair_ihp`` build such a row of two
 instances of revision 1 from these views (specification, Row of two abutted

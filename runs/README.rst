@@ -460,3 +460,14 @@ standard-cell area without fill.
      -
      -
      - row_first
+   * - flat timing of the routed row, func and shift
+     - both, rows of revision 1
+     - 330ffa9
+     - flat run of each row from its routed netlist and parasitics, passed at SS and FF, slow and fast
+     - +468.5 ps / +2.783 ns across the seam, +45.0 ps / +0.489 ns in the row
+     -
+     - +121.9 ps / +0.541 ns across the seam, +10.2 ps / +0.074 ns in the row
+     -
+     -
+     -
+     - flat_row

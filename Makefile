@@ -96,9 +96,10 @@ doc/images/teq_$(KIT)$(REV_SUFFIX).png: $(KIT_BUILD)/layout/final_floorplan.png
 
 # every level from the committed files to GDS, then sign-off one level at a time and the project's own checks
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2
+.PHONY: signoff signoff-pair-asap7 signoff-pair-ihp signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2
 signoff:
-	$(MAKE) -k signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2 record-figures-cases
+	$(MAKE) -k signoff-asap7 signoff-ihp signoff-asap7-r1 signoff-ihp-r1 signoff-asap7_1g2 signoff-pair-asap7 \
+		signoff-pair-ihp record-figures-cases
 
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views
@@ -118,7 +119,14 @@ signoff-asap7_1g2: eco-source
 signoff-asap7-r1 signoff-ihp-r1: signoff-%-r1: eco-source
 	$(MAKE) KIT=$* REV=r1 synth finish handoff-views
 	signoff run signoff/teq_$*_r1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) KIT=$* pair-layout
 	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final strap-crossings-check
+
+# the row of two instances of revision 1, after its instance's level
+signoff-pair-asap7 signoff-pair-ihp: signoff-pair-%: eco-source
+	$(MAKE) KIT=$* pair-layout
+	signoff run signoff/teq_pair_$*.toml $(SIGNOFF_FLAGS)
+	$(MAKE) KIT=$* pair-seam pair-seam-cases pair-clock-targets pair-port-bounds pair-table-cases
 
 # closure record of a level from its last sign-off, renewed by hand like the views
 SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)$(REV_SUFFIX)

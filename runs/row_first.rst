@@ -64,7 +64,7 @@ Sign-off in parts
      - no rules in the kit
      - fail, 7 notch nets (pending)
    * - drc
-     - fail, then see below
+     - pass after the V6 cut pitch (see below)
      - pass
    * - lvs
      - pass
@@ -107,7 +107,9 @@ are found by their lower edge.
 
 *V6 spacing.* Sign-off's ASAP7 DRC found 644 V6 spacing markers at the via
 stacks from the north ring's rails to the M7 straps. The stacks now keep a
-cut pitch of 0.078 um.
+cut pitch of 0.078 um, and the DRC of the layout rebuilt with it passed on
+the 36 windows that sign-off drew (of the die's 180). No draw aimed at the
+seam was made.
 
 *IHP antennas.* The wires from the south ports into the notch pins run up to
 280 um, and seven of them break the cumulative ratio at the instances' notch
@@ -124,6 +126,6 @@ those two pass. Sign-off's constrained check passes in both modes.
 Not run
 -------
 
-The function checks, power and static drop of the rows, the flat run of the
-row's own netlist, the DRC windows on the seam and a whole sign-off of
-either row. The row's own static drop (0.5%) is therefore unmeasured.
+The function checks, power and static drop of the rows, the DRC windows on
+the seam and a whole sign-off of either row. The flat run of the row's own
+netlist has its own record (Flat timing of the routed row). The row's own static drop (0.5%) is therefore unmeasured.

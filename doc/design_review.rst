@@ -254,8 +254,9 @@ run has been made.
        (``-reference_pin``) plus the instance's own arrival at the register
        its budget counts from, at each corner (specification, Row of two
        abutted instances).
-     - the row's sign-off timing in both modes (ASAP7 run in the runs record
-       Row of two instances, first layouts); the flat run of the routed row
+     - the row's sign-off timing in both modes, passed on both rows with
+       hold at least +120.2 ps and +0.650 ns (runs record Row of two
+       instances, first layouts); the flat run of the routed row
        against the instances' budgets, passed on both kits in both modes
        (runs record Flat timing of the routed row)
    * - W2
@@ -282,7 +283,8 @@ run has been made.
      - serious
      - Time one draw, run draws side by side, and draw until every seam
        window is reached.
-     - not yet run
+     - not yet run; one draw of sign-off's own on the ASAP7 row took 350 s
+       and passed on its 36 windows
    * - W5
      - Each instance level was fed along the whole length of its top straps,
        while in a row they are fed only where the chip's straps cross them,

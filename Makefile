@@ -46,14 +46,18 @@ $(ECO_SOURCE)/%:
 
 include $(sort $(wildcard tools/*.mk))
 
-# checks of every landing: rtl and bench of the five levels, then each kit
-# and the speed grade through global placement. Each function run keeps about
+# checks of every landing: rtl and bench of five levels, then each kit and
+# the speed grade through global placement. Each function run keeps about
 # four cores busy, so they run side by side, and so do the layouts; each one's
-# output is printed whole when it ends. Revision 1 is not placed in CI, so its
-# early sign-off reads the synthesized netlist of the patched RTL and judges
-# no taps. Each row is placed around the committed views of revision 1 and
-# gets the early sign-off too.
-CI_LEVELS := asap7 ihp asap7_r1 ihp_r1 asap7_1g2
+# output is printed whole when it ends. The rows carry revision 1's RTL in
+# both instances, so their benches, mutants and coverage stand for the
+# revision's in CI, and the revision-1 levels' own function checks run in
+# their whole sign-off; seven function runs side by side do not fit in CI's
+# time. Revision 1 is not placed in CI, so its early sign-off reads the
+# synthesized netlist of the patched RTL and judges no taps. Each row is
+# placed around the committed views of revision 1 and gets the early
+# sign-off too.
+CI_LEVELS := asap7 ihp asap7_1g2 pair_asap7 pair_ihp
 CI_KITS := asap7 ihp asap7_1g2
 CI_PAIRS := asap7 ihp
 .PHONY: ci ci-kit ci-pair $(addprefix ci-function-,$(CI_LEVELS)) $(addprefix ci-kit-,$(CI_KITS)) \

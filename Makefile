@@ -52,8 +52,9 @@ include $(sort $(wildcard tools/*.mk))
 # output is printed whole when it ends. The rows carry revision 1's RTL in
 # both instances, so their benches, mutants and coverage stand for the
 # revision's in CI, and the revision-1 levels' own function checks run in
-# their whole sign-off; seven function runs side by side do not fit in CI's
-# time. Revision 1 is not placed in CI, so its early sign-off reads the
+# their whole sign-off. Seven function runs side by side were not tried: five
+# took 768 s of CI's 20 minutes at the last landing, and a row's mutants
+# alone took about nine minutes. Revision 1 is not placed in CI, so its early sign-off reads the
 # synthesized netlist of the patched RTL and judges no taps. Each row is
 # placed around the committed views of revision 1 and gets the early
 # sign-off too.

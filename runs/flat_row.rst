@@ -9,7 +9,7 @@ around the instances' abstracts (``views/r1``), so the port buffers, the
 row's clock buffers and their wires are timed as routed. Each corner and mode
 is a session of its own, with the row's constraints of that mode and the
 instances' clock arrival of that corner. The run below was made at commit
-0a3989c with two threads, on the row layouts ``final.def`` 79ba4b2d… (ASAP7)
+330ffa9 (cherry-picked unchanged from the run's tree) with two threads, on the row layouts ``final.def`` 79ba4b2d… (ASAP7)
 and eb6bd2a7… (IHP) and the instances' ``final.v`` c5653f82… and 2b5c91d3…
 (SHA-256).
 

@@ -471,3 +471,14 @@ standard-cell area without fill.
      -
      -
      - flat_row
+   * - CI on a clean clone with an empty home folder, rows included
+     - both, five function runs and five placements
+     - 1a3ef30 and later
+     - make ci passed: function checks of teq_asap7, teq_ihp, the grade and both rows, placement and early sign-off of both kits, the grade and both rows
+     -
+     -
+     -
+     -
+     -
+     -
+     - row_first

@@ -142,6 +142,18 @@ instances' own). The row's own drop missed its 0.5% on both:
   and ran over the instances too, so it was left out. Open, in the pending
   list.
 
+CI
+--
+
+``.ci/run`` on a clean clone of d92f20b with an empty home folder passed in
+1,038 s of its 20 minutes, with sign-off's power and static drop runs of the
+rows beside it for part of the time, so the machine was not unloaded. Its
+function runs (teq_asap7, teq_ihp, the grade and both rows, side by side)
+took about 12 minutes, each row's mutant run 653 and 670 s. The revision-1
+levels' own function checks moved from CI to their whole sign-off, since the
+rows carry revision 1's RTL in both instances. No run on an unloaded machine
+was made.
+
 Not run
 -------
 

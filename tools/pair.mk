@@ -136,3 +136,11 @@ pair-clock-targets: $(PAIR_LAYOUT)/final.gds
 		python3 tests/clock_targets/pair_targets.py $(KIT_FAMILY) $$case $(PAIR_INSTANCE_TABLES) > $(PAIR_BUILD)/clock_case.log 2>&1; \
 		bash tests/reject.sh $$case $$? $(PAIR_BUILD)/clock_case.log '^pair_targets: FAIL' || exit 1; \
 	done
+
+# the row's layout picture for the documents, from the GDS merge
+.PHONY: pair-picture
+pair-picture: doc/images/teq_$(PAIR_KIT).png
+
+doc/images/teq_$(PAIR_KIT).png: $(PAIR_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $(PAIR_LAYOUT)/final.png $@

@@ -45,6 +45,18 @@ corner, to the instance's register latency. The one buffer of each clock
 stands midway between the two clock pins, and its two branches arrive
 within 0.01 ps of each other at every corner.
 
+.. figure:: ../doc/images/teq_pair_asap7.png
+   :width: 100%
+
+   The ASAP7 row (``make pair-picture KIT=asap7``, M1 to M6 shown): both
+   instances abutted at the seam, the ring with its port buffers, and the
+   notches open to the south.
+
+.. figure:: ../doc/images/teq_pair_ihp.png
+   :width: 100%
+
+   The IHP row (``make pair-picture KIT=ihp``).
+
 Sign-off in parts
 -----------------
 

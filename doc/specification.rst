@@ -982,6 +982,9 @@ the row between them, and leaves at ``u_east``. Both instances share ``clk``,
 ``hclk``, ``rst_n``, ``hresetn``, ``scan_en`` and ``scan_mode``. Every other
 port of an instance is a port of the row, named with the instance's side
 (``rx_west_data``, ``fft_east_valid``, ``ahb_west_sel``, ``scan_east_in``).
+The row has no logic of its own, so its synthesized netlist holds the two
+instances alone (2 cells), and the layout adds only port buffers, clock
+buffers, taps and fill.
 
 Floorplan
 ~~~~~~~~~

@@ -1,6 +1,9 @@
 # two abutted instances of revision 1 on ASAP7, signed off as a hierarchy
 include = ["signoff/teq_pair_asap7.limits.toml", "signoff/teq_pair_asap7.ports.toml"]
 design = "designs/teq_pair_asap7.json"
+# the synthesized row holds the two instances and no cell of its own
+# (specification, Row of two abutted instances)
+cells = 2
 
 [files]
 synth = "build/pair_asap7/synth/teq_pair.v"

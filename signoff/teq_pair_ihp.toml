@@ -1,6 +1,9 @@
 # two abutted instances of revision 1 on IHP SG13G2, signed off as a hierarchy
 include = ["signoff/teq_pair_ihp.limits.toml", "signoff/teq_pair_ihp.ports.toml"]
 design = "designs/teq_pair_ihp.json"
+# the synthesized row holds the two instances and no cell of its own
+# (specification, Row of two abutted instances)
+cells = 2
 
 [files]
 synth = "build/pair_ihp/synth/teq_pair.v"

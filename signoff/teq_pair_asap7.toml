@@ -28,3 +28,9 @@ name = "shift"
 sdc = ["constraints/teq_pair_shift.sdc"]
 vars = { KIT = "pair_asap7" }
 
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous compute reset of both instances, released in each through its own reset synchronizer (u_rst_sync)"

@@ -27,3 +27,9 @@ vars = { KIT = "pair_ihp" }
 name = "shift"
 sdc = ["constraints/teq_pair_shift.sdc"]
 vars = { KIT = "pair_ihp" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous compute reset of both instances, released in each through its own reset synchronizer (u_rst_sync)"

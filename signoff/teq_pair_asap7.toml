@@ -30,7 +30,7 @@ vars = { KIT = "pair_asap7" }
 
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous compute reset of both instances, released in each through its own reset synchronizer (u_rst_sync)"
+reason = "asynchronous compute reset, which reaches only the two instances' pins; each instance releases it through its own reset synchronizer (u_rst_sync), which its own level holds to the reset scheme"

@@ -29,7 +29,7 @@ sdc = ["constraints/teq_pair_shift.sdc"]
 vars = { KIT = "pair_ihp" }
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous compute reset of both instances, released in each through its own reset synchronizer (u_rst_sync)"
+reason = "asynchronous compute reset, which reaches only the two instances' pins; each instance releases it through its own reset synchronizer (u_rst_sync), which its own level holds to the reset scheme"

@@ -15,6 +15,22 @@ teq_asap7,setup_slack_ns,0.045093
 teq_asap7,synth_cells,26636
 teq_asap7,timed_endpoints,13949
 teq_asap7,wire_length_um,134836
+teq_asap7_1g2,bench_latency_cycles,6
+teq_asap7_1g2,bench_output_msps,2392
+teq_asap7_1g2,bench_update_cycles,10
+teq_asap7_1g2,cell_area_um2,3952.77
+teq_asap7_1g2,core_area_um2,7263.64
+teq_asap7_1g2,die_area_um2,7452.83
+teq_asap7_1g2,excepted_endpoints,304
+teq_asap7_1g2,exceptions,27
+teq_asap7_1g2,hold_slack_ns,0.007771
+teq_asap7_1g2,max_delays_ns,12.8334
+teq_asap7_1g2,period_ns,0.8334
+teq_asap7_1g2,power_mw,13.805
+teq_asap7_1g2,setup_slack_ns,0.03055
+teq_asap7_1g2,synth_cells,26680
+teq_asap7_1g2,timed_endpoints,13953
+teq_asap7_1g2,wire_length_um,136989
 teq_asap7_r1,bench_latency_cycles,6
 teq_asap7_r1,bench_output_msps,2000
 teq_asap7_r1,bench_update_cycles,10
@@ -63,19 +79,35 @@ teq_ihp_r1,setup_slack_ns,0.483273
 teq_ihp_r1,synth_cells,45914
 teq_ihp_r1,timed_endpoints,13953
 teq_ihp_r1,wire_length_um,2.18532e+06
-teq_asap7_1g2,bench_latency_cycles,6
-teq_asap7_1g2,bench_output_msps,2392
-teq_asap7_1g2,bench_update_cycles,10
-teq_asap7_1g2,cell_area_um2,3952.77
-teq_asap7_1g2,core_area_um2,7263.64
-teq_asap7_1g2,die_area_um2,7452.83
-teq_asap7_1g2,excepted_endpoints,304
-teq_asap7_1g2,exceptions,27
-teq_asap7_1g2,hold_slack_ns,0.007771
-teq_asap7_1g2,max_delays_ns,12.8334
-teq_asap7_1g2,period_ns,0.8334
-teq_asap7_1g2,power_mw,13.805
-teq_asap7_1g2,setup_slack_ns,0.03055
-teq_asap7_1g2,synth_cells,26680
-teq_asap7_1g2,timed_endpoints,13953
-teq_asap7_1g2,wire_length_um,136989
+teq_pair_asap7,bench_latency_cycles,6
+teq_pair_asap7,bench_output_msps,2000
+teq_pair_asap7,bench_update_cycles,10
+teq_pair_asap7,cell_area_um2,48.8722
+teq_pair_asap7,core_area_um2,16427.9
+teq_pair_asap7,die_area_um2,17132.1
+teq_pair_asap7,excepted_endpoints,4
+teq_pair_asap7,exceptions,6
+teq_pair_asap7,hold_slack_ns,0.049404
+teq_pair_asap7,max_delays_ns,1
+teq_pair_asap7,period_ns,1
+teq_pair_asap7,power_mw,23.4178
+teq_pair_asap7,setup_slack_ns,0.07691
+teq_pair_asap7,synth_cells,0
+teq_pair_asap7,timed_endpoints,722
+teq_pair_asap7,wire_length_um,18703.4
+teq_pair_ihp,bench_latency_cycles,6
+teq_pair_ihp,bench_output_msps,332
+teq_pair_ihp,bench_update_cycles,10
+teq_pair_ihp,cell_area_um2,4477.94
+teq_pair_ihp,core_area_um2,2.49383e+06
+teq_pair_ihp,die_area_um2,2.5426e+06
+teq_pair_ihp,excepted_endpoints,4
+teq_pair_ihp,exceptions,6
+teq_pair_ihp,hold_slack_ns,0.211329
+teq_pair_ihp,max_delays_ns,6.024
+teq_pair_ihp,period_ns,6.024
+teq_pair_ihp,power_mw,113.964
+teq_pair_ihp,setup_slack_ns,0.772564
+teq_pair_ihp,synth_cells,0
+teq_pair_ihp,timed_endpoints,722
+teq_pair_ihp,wire_length_um,75569.2

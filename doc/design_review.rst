@@ -263,9 +263,11 @@ run has been made.
      - The release run would fail the record check on the rows, which have no
        rows in the runs table.
      - serious
-     - The rows' figures are to be recorded from a whole working-build
-       sign-off with ``--record`` before the release commit.
-     - not yet run: no whole sign-off of a row has passed
+     - The rows' figures are recorded from a whole working-build sign-off
+       with ``--record`` before the release commit.
+     - the rows' figures are in the runs table from whole working-build
+       sign-offs (runs record Row of two instances, first layouts), which
+       did not pass; the release run is not yet made
    * - W3
      - The views are written with ``scan_mode`` and ``scan_en`` held at 0, so
        they carry no arc of the scan ports and no shift-mode arc of

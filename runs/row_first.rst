@@ -154,6 +154,46 @@ instances' own). The row's own drop missed its 0.5% on both:
   and ran over the instances too, so it was left out. Open, in the pending
   list.
 
+Whole sign-off of both rows
+---------------------------
+
+Once the bench, the planned cell count and the entry for ``rst_n`` were in,
+``signoff run signoff/teq_pair_KIT.toml --record`` ran whole on each row in
+the working build at d02bc8e (no ``--release``):
+
+::
+
+    SIGNOFF FAIL teq_pair_asap7 (not signed off): 26 passed; failed: crossings; open: ir, parasitics
+    SIGNOFF FAIL teq_pair_ihp (not signed off): 26 passed; failed: crossings; open: antenna, ir, parasitics
+
+Both failed only on the crossings entry for ``rst_n``, whose reset scheme
+looks for the synchronizer's flops, which lie inside the instances. The entry
+now names it as an asynchronous input of scheme other, and ``--only
+crossings`` passed on both rows with it (5 of 5 items). The open items are
+the pending rows above. Among the passed checks are bench, gatesim (24
+items), mutants, coverage, equiv, rtl, structure, drc, lvs, levels and the
+goals: 2,000 and 332 MS/s against 1,990 and 330, latency 6 cycles and update
+10 cycles. Whole-run figures, recorded in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP SG13G2
+   * - setup slack, every mode and corner
+     - +76.9 ps
+     - +0.773 ns
+   * - hold slack, every mode and corner
+     - +49.4 ps
+     - +0.211 ns
+   * - power at TT, both instances included
+     - 23.42 mW
+     - 113.96 mW
+   * - cell area of the row's own cells
+     - 48.9 um2
+     - 4,477.9 um2
+
 CI
 --
 

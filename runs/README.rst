@@ -473,8 +473,8 @@ standard-cell area without fill.
      - flat_row
    * - CI on a clean clone with an empty home folder, rows included
      - both, five function runs and five placements
-     - 1a3ef30 and later
-     - make ci passed: function checks of teq_asap7, teq_ihp, the grade and both rows, placement and early sign-off of both kits, the grade and both rows
+     - d92f20b, e0e6d17
+     - make ci passed in 1,038 s and 1,015 s, under load: function checks of teq_asap7, teq_ihp, the grade and both rows, placement and early sign-off of both kits, the grade and both rows
      -
      -
      -

@@ -204,7 +204,9 @@ function runs (teq_asap7, teq_ihp, the grade and both rows, side by side)
 took about 12 minutes, each row's mutant run 653 and 670 s. The revision-1
 levels' own function checks moved from CI to their whole sign-off, since the
 rows carry revision 1's RTL in both instances. No run on an unloaded machine
-was made.
+was made. A second run on a clean clone of e0e6d17 (every row change of
+this record in) passed in 1,015 s, with other work on the machine for part
+of the time.
 
 Not run
 -------

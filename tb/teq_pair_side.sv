@@ -793,6 +793,18 @@ module teq_pair_side (
     strobe_every = 0;
     error_edge_case(17, 241, 31);
     error_edge_case(-45, 91, 0);
+
+    // saturating steps that differ from an in-range step in one bit above the tap's width, for
+    // every bit that a block can reach, both ways and on both kinds of tap
+    write_ok(ADDR_DELAY, 0);
+    write_ok(ADDR_STEP, 0);
+    for (int target_taps = 0; target_taps < 2; target_taps++)
+      for (int down = 0; down < 2; down++)
+        for (int b = 12; b <= 20; b++) begin
+          int block_len;
+          int value;
+          if (step_plan(target_taps, down, b, block_len, value)) saturated_case(target_taps, down, block_len, value);
+        end
     data_mode = DATA_RANDOM;
 
     expect_count("output saturations", hypotheses[0].output_saturations, 10);
@@ -836,6 +848,69 @@ module teq_pair_side (
       fail($sformatf("scenario: block energy %0d at a rounding edge, %0d intended", hypotheses[0].now.err_energy, energy));
     read_any(ADDR_ERR_ENERGY);
     read_any(ADDR_EQ_TAP);
+  endtask
+
+  // A tap's step over a block whose training error saturates, from the specification's update
+  // rule: tap 0 at -2.0 (+2.0) holds the error at -128 (+127) over 2L samples of a constant x
+  // and reference d, so G = 2L * eps * x and H = 2L * eps * d at STEP 0.
+  function automatic longint saturated_step(bit target_taps, bit down, int block_len, int value);
+    longint eps = down ? 127 : -128;
+    if (target_taps) return (eps * -value * 2 * block_len + 16) >>> 5;
+    return (-(eps * value * 2 * block_len) + 128) >>> 8;
+  endfunction
+
+  // block length and sample (or reference) for a step whose bits above the tap's width are all
+  // clear but bit b (up), or all set but bit b (down)
+  function automatic bit step_plan(bit target_taps, bit down, int b, output int block_len, output int value);
+    longint goal = (longint'(1) << b) + 2048;
+    int most = target_taps ? 512 : 2047;
+    for (int length = 16; length <= 256; length++) begin
+      int first = int'(goal * (target_taps ? 16 : 128) / ((down ? 127 : 128) * length));
+      for (int v = first - 2; v <= first + 2; v++) begin
+        longint change;
+        if (v < 1 || v > most) continue;
+        change = saturated_step(target_taps, down, length, v);
+        if (down ? (change >= -goal - 2048 && change < -(longint'(1) << b))
+                 : (change >= (longint'(1) << b) && change < goal + 2048)) begin
+          block_len = length;
+          value = v;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // One training block of constant samples at STEP 0 whose step for the equalizer taps (x = value,
+  // d = -+511) or for the target taps (x = 2047, d = -value) is the one planned. Every tap
+  // saturates, which the taps read back show.
+  task automatic saturated_case(bit target_taps, bit down, int block_len, int value);
+    drive_t d;
+    bit [11:0] x = target_taps ? 12'd2047 : 12'(value);
+    bit [9:0] r = target_taps ? 10'(-value) : (down ? -10'sd511 : 10'sd511);
+    write_ok(ADDR_EQ_TAP, down ? 32'h7FF : 32'hFFFF_F800);
+    for (int k = 1; k < TAPS; k++) write_ok(ADDR_EQ_TAP + 8'(4 * k), 0);
+    for (int k = 0; k < 3; k++) write_ok(ADDR_TGT_TAP1 + 8'(4 * k), 0);
+    write_ok(ADDR_BLOCK_LEN, block_len);
+    valid_mode = VALID_NONE;
+    write_ok(ADDR_CTRL, 1);
+    pair_q.delete();
+    d = '{valid: 1, data: {x, x}, ref_data: {r, r}, start: 0};
+    for (int k = 0; k < 12 + block_len; k++) begin
+      d.start = k == 12;
+      pair_q.push_back(d);
+    end
+    while (pair_q.size() > 0) @(posedge clk);
+    wait_updates(1);
+    write_ok(ADDR_CTRL, 0);
+    wait_idle();
+    if ((target_taps ? (hypotheses[0].now.due_h[3] + 16) >>> 5 : (-hypotheses[0].now.due_g[TAPS - 1] + 128) >>> 8)
+        != saturated_step(target_taps, down, block_len, value))
+      fail($sformatf("scenario: %s step of a saturated block is not the planned %0d", target_taps ? "target" : "equalizer",
+                     saturated_step(target_taps, down, block_len, value)));
+    for (int k = 0; k < TAPS; k++) read_any(ADDR_EQ_TAP + 8'(4 * k));
+    for (int k = 0; k < 3; k++) read_any(ADDR_TGT_TAP1 + 8'(4 * k));
+    valid_mode = VALID_ALWAYS;
   endtask
 
   // One training block of zeros with isolated sample events that put a chosen block gradient

@@ -1,11 +1,16 @@
 # testbench runs: four-state in poppy, and in Verilator the way sign-off builds and runs them
 
-BENCH_JSON ?= designs/teq_$(KIT)$(REV_SUFFIX).json
-BENCH_DIR := $(BUILD)/bench/$(KIT)$(REV_SUFFIX)
+# TOP=teq_pair selects the row of two instances, which is built from revision 1's RTL
+TOP ?= teq
+BENCH_LEVEL := $(TOP)_$(KIT)$(REV_SUFFIX)
+BENCH_JSON ?= designs/$(BENCH_LEVEL).json
+BENCH_DIR := $(BUILD)/bench/$(if $(filter teq,$(TOP)),$(KIT)$(REV_SUFFIX),$(BENCH_LEVEL))
+BENCH_SOURCE := $(if $(or $(REV),$(filter-out teq,$(TOP))),eco-source)
 BENCH_THREADS := 4
 BENCH_QUERY := python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
 	q = sys.argv[2]; \
-	print(*(d["files"] + b["files"] if q == "files" else b["plusargs"] if q == "runs" else [d["clocks"][0]["period_ns"]]), sep="\n")' \
+	print(*(d["files"] + b["files"] if q == "files" else b["plusargs"] if q == "runs" else [b["top"]] if q == "top" \
+	else [d["clocks"][0]["period_ns"]]), sep="\n")' \
 	$(BENCH_JSON)
 
 # models of the kit cells that rtl/kit instantiates: the kits' own for poppy; Verilator can't
@@ -37,9 +42,9 @@ BENCH_JUDGE = if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log \
 .PHONY: bench bench-verilator bench-lists
 
 # file and run lists come from the design description on every call
-bench-lists:
+bench-lists: $(BENCH_SOURCE)
 	mkdir -p $(BENCH_DIR)
-	{ $(BENCH_QUERY) files | grep -v '^tb/'; printf '%s\n' $(BENCH_CELLS); $(BENCH_QUERY) files | grep '^tb/'; } \
+	{ $(BENCH_QUERY) files | grep -v '^tb/'; printf '%s\n' $(BENCH_CELLS); $(BENCH_QUERY) files | grep '^tb/' || true; } \
 		> $(BENCH_DIR)/files.f
 	$(BENCH_QUERY) runs | grep -v '^[[:space:]]*$$' > $(BENCH_DIR)/runs.txt || true
 
@@ -56,10 +61,10 @@ $(BENCH_DIR)/cells/cells.v: rtl/kit/teq_cells_$(KIT).sv
 
 bench: bench-lists
 	@mkdir -p $(BENCH_DIR)/poppy
-	@period=$$($(BENCH_QUERY) period); failed=0; index=0; \
+	@period=$$($(BENCH_QUERY) period); top=$$($(BENCH_QUERY) top); failed=0; index=0; \
 	while read -r run; do \
 		index=$$((index + 1)); log=$(BENCH_DIR)/poppy/run$$index.log; start=$$(date +%s%N); \
-		poppy sim -f $(BENCH_DIR)/files.f --top teq_tb --seed $$index --threads 1 \
+		poppy sim -f $(BENCH_DIR)/files.f --top $$top --seed $$index --threads 1 \
 			--build-threads $(BENCH_THREADS) --timescale 1ns/1ps -nospecify $$run +period_ns=$$period > $$log 2>&1; \
 		status=$$?; $(BENCH_SECONDS); \
 		$(BENCH_JUDGE); \
@@ -68,15 +73,15 @@ bench: bench-lists
 
 bench-verilator: bench-lists $(BENCH_DIR)/cells/cells.v
 	@mkdir -p $(BENCH_DIR)/verilator
-	{ grep -v '^/' $(BENCH_DIR)/files.f | grep -v '^tb/'; echo $(BENCH_DIR)/cells/cells.v; grep '^tb/' $(BENCH_DIR)/files.f; } \
+	{ grep -v '^/' $(BENCH_DIR)/files.f | grep -v '^tb/'; echo $(BENCH_DIR)/cells/cells.v; grep '^tb/' $(BENCH_DIR)/files.f || true; } \
 		> $(BENCH_DIR)/verilator/files.f
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module teq_tb \
-		-j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator -o teq_tb -f $(BENCH_DIR)/verilator/files.f \
+	top=$$($(BENCH_QUERY) top); verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module $$top \
+		-j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator -o $$top -f $(BENCH_DIR)/verilator/files.f \
 		> $(BENCH_DIR)/verilator/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/verilator/build.log; exit 1; }
-	@period=$$($(BENCH_QUERY) period); failed=0; index=0; total=0; \
+	@period=$$($(BENCH_QUERY) period); top=$$($(BENCH_QUERY) top); failed=0; index=0; total=0; \
 	while read -r run; do \
 		index=$$((index + 1)); log=$(BENCH_DIR)/verilator/run$$index.log; start=$$(date +%s%N); \
-		$(BENCH_DIR)/verilator/teq_tb $$run +period_ns=$$period > $$log 2>&1; \
+		$(BENCH_DIR)/verilator/$$top $$run +period_ns=$$period > $$log 2>&1; \
 		status=$$?; $(BENCH_SECONDS); total=$$((total + elapsed)); \
 		$(BENCH_JUDGE); \
 	done < $(BENCH_DIR)/runs.txt; \

@@ -1,9 +1,6 @@
 # two abutted instances of revision 1 on ASAP7, signed off as a hierarchy
-include = ["signoff/teq_pair_asap7.limits.toml", "signoff/teq_pair_asap7.ports.toml"]
+include = ["signoff/teq_pair_asap7.limits.toml", "signoff/teq_pair_asap7.ports.toml", "signoff/pair_common.toml"]
 design = "designs/teq_pair_asap7.json"
-# the synthesized row holds the two instances and no cell of its own
-# (specification, Row of two abutted instances)
-cells = 2
 
 [files]
 synth = "build/pair_asap7/synth/teq_pair.v"
@@ -27,10 +24,3 @@ vars = { KIT = "pair_asap7" }
 name = "shift"
 sdc = ["constraints/teq_pair_shift.sdc"]
 vars = { KIT = "pair_asap7" }
-
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous compute reset, which reaches only the two instances' pins; each instance releases it through its own reset synchronizer (u_rst_sync), which its own level holds to the reset scheme"

@@ -189,10 +189,10 @@ strap-crossings-cases: $(wildcard tests/cases/strap_crossings_*.py)
 		bash tests/reject.sh $$case $$? $$dir/result.txt '^strap_crossings: error:' || exit 1; \
 	done
 
-# Footprint of a level's hand-off LEF against the committed LEF of teq_asap7:
-# outline, pins and the obstructions outside the rows. Each case edits a copy
-# of the compared LEF, which must itself pass first.
-LEF_COMPARE_REFERENCE := views/teq_asap7.lef
+# Footprint of a level's hand-off LEF against the committed LEF of its kit's
+# first level (teq_asap7 or teq_ihp): outline, pins and obstructions. Each
+# case edits a copy of the compared LEF, which must itself pass first.
+LEF_COMPARE_REFERENCE := views/teq_$(KIT_FAMILY).lef
 LEF_COMPARE_VIEW = $(HANDOFF_VIEWS_DIR)/teq_$(KIT).lef
 LEF_COMPARE_CASE_DIR = $(CHECKS_DIR)/lef_compare
 .PHONY: lef-compare lef-compare-cases

@@ -1,90 +1,214 @@
 #!/usr/bin/env python3
-# The abstract writer obstructs the whole bounding box, the converter notch
-# included. Obstructions are cut back to the die polygon of the layout's DEF,
-# so that the chip can use the notch, and the polygon is stated on the
-# OVERLAP layer, as LEF describes a block that is not a rectangle.
-
 import re
 import sys
+from decimal import Decimal
 
-lef_in, def_file, lef_out = sys.argv[1:4]
+# The abstract keeps the writer's pins and replaces its obstructions. Every
+# routing layer that the macro uses is obstructed over the whole L, less a
+# clearance of the layer's widest spacing around each pin on it, so that the
+# chip reaches the pins and routes nothing else over the macro, whose
+# delivered parasitics know no wire of the chip. Implant and other base
+# layers are left out, since the chip's router does not read them. The L
+# itself is stated last, on the OVERLAP layer, because a reader whose
+# technology lacks that layer drops the rest of the obstructions after it.
 
-layout = open(def_file).read()
-units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", layout)
-die = re.search(r"DIEAREA\s+(.*?);", layout, re.S)
-if not units or not die:
-    sys.exit(f"abstract_outline: no units or die area in {def_file}")
-scale = float(units.group(1))
-polygon = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
-if len(polygon) == 2:
-    polygon = [polygon[0], (polygon[1][0], polygon[0][1]), polygon[1], (polygon[0][0], polygon[1][1])]
-if len(polygon) < 4:
-    sys.exit(f"abstract_outline: the die area of {def_file} is not a polygon: {die.group(1)}")
-
-
-def inside(x, y):
-    crossings = 0
-    for (x1, y1), (x2, y2) in zip(polygon, polygon[1:] + polygon[:1]):
-        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
-            crossings += 1
-    return crossings % 2 == 1
+# coordinates are held as whole picometres
+SCALE = Decimal(10) ** 6
 
 
-# the parts of the bounding box outside the polygon, on the grid of its vertices
-xs = sorted({x for x, _ in polygon})
-ys = sorted({y for _, y in polygon})
-notch = []
-for left, right in zip(xs, xs[1:]):
+def picometres(word):
+    return int(Decimal(word) * SCALE)
+
+
+def microns(value):
+    return format((Decimal(value) / SCALE).normalize(), "f")
+
+
+# statements of a LEF block, with the words that take no semicolon (PORT,
+# END) dropped from their fronts
+def statements(text):
+    text = re.sub(r'"[^"]*"', " ", re.sub(r"#[^\n]*", " ", text))
+    found = []
+    for statement in text.split(";"):
+        words = statement.split()
+        while words[:1] in (["PORT"], ["END"]):
+            words = words[1:]
+        found.append(words)
+    return found
+
+
+# routing layers of the technology in order, each with its widest spacing
+def routing_layers(path):
+    layers = {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", open(path).read(), re.S | re.M):
+        words = statements(body)
+        if not any(statement[:2] == ["TYPE", "ROUTING"] for statement in words):
+            continue
+        spacings = []
+        for statement in words:
+            if statement[:1] == ["SPACING"] and len(statement) > 1:
+                spacings.append(picometres(statement[1]))
+            elif statement[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
+                rest = statement[2:]
+                lengths = rest.index("WIDTH") if "WIDTH" in rest else 0
+                rows = " ".join(rest[lengths:]).split("WIDTH")
+                for row in rows:
+                    values = row.split()
+                    if len(values) != lengths + 1:
+                        if values:
+                            sys.exit(f"abstract_outline: spacing table of {name} in {path} not understood")
+                        continue
+                    spacings += [picometres(value) for value in values[1:]]
+        if not spacings:
+            sys.exit(f"abstract_outline: routing layer {name} in {path} has no spacing")
+        layers[name] = max(spacings)
+    if not layers:
+        sys.exit(f"abstract_outline: no routing layer in {path}")
+    return layers
+
+
+def die_polygon(path):
+    layout = open(path).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", layout)
+    die = re.search(r"DIEAREA\s+(.*?);", layout, re.S)
+    if not units or not die:
+        sys.exit(f"abstract_outline: no units or die area in {path}")
+    scale = int(units.group(1))
+    points = [(int(x) * int(SCALE) // scale, int(y) * int(SCALE) // scale)
+              for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    if len(points) == 2:
+        points = [points[0], (points[1][0], points[0][1]), points[1], (points[0][0], points[1][1])]
+    if len(points) < 4:
+        sys.exit(f"abstract_outline: the die area of {path} is not a polygon: {die.group(1)}")
+    return points
+
+
+# A region is a list of horizontal bands (bottom, top, intervals), with
+# sorted intervals apart from each other and equal neighbours joined.
+def merge_intervals(intervals):
+    merged = []
+    for low, high in sorted(intervals):
+        if merged and low <= merged[-1][1]:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], high))
+        elif low < high:
+            merged.append((low, high))
+    return merged
+
+
+def subtract_intervals(first, second):
+    result = []
+    for low, high in first:
+        for cut_low, cut_high in second:
+            if cut_high <= low or cut_low >= high:
+                continue
+            if cut_low > low:
+                result.append((low, cut_low))
+            low = max(low, cut_high)
+        if low < high:
+            result.append((low, high))
+    return result
+
+
+def polygon_bands(points):
+    edges = list(zip(points, points[1:] + points[:1]))
+    if any(x1 != x2 and y1 != y2 for (x1, y1), (x2, y2) in edges):
+        sys.exit("abstract_outline: the die polygon has a slanted edge")
+    ys = sorted({y for _, y in points})
+    bands = []
     for bottom, top in zip(ys, ys[1:]):
-        if not inside((left + right) / 2, (bottom + top) / 2):
-            notch.append((left, bottom, right, top))
+        crossings = sorted(x1 for (x1, y1), (x2, y2) in edges if x1 == x2 and min(y1, y2) <= bottom and max(y1, y2) >= top)
+        bands.append((bottom, top, list(zip(crossings[::2], crossings[1::2]))))
+    return bands
 
 
-def cut(rect, hole):
-    x1, y1, x2, y2 = rect
-    h1, h2, h3, h4 = hole
-    if h1 >= x2 or h3 <= x1 or h2 >= y2 or h4 <= y1:
-        return [rect]
-    pieces = []
-    if y1 < h2:
-        pieces.append((x1, y1, x2, h2))
-    if h4 < y2:
-        pieces.append((x1, h4, x2, y2))
-    low, high = max(y1, h2), min(y2, h4)
-    if x1 < h1:
-        pieces.append((x1, low, h1, high))
-    if h3 < x2:
-        pieces.append((h3, low, x2, high))
-    return [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
+def subtract_rects(bands, rects):
+    ys = sorted({y for bottom, top, _ in bands for y in (bottom, top)} | {y for rect in rects for y in (rect[1], rect[3])})
+    result = []
+    for bottom, top in zip(ys, ys[1:]):
+        outline = [intervals for low, high, intervals in bands if low <= bottom and high >= top]
+        if not outline:
+            continue
+        holes = merge_intervals((x1, x2) for x1, y1, x2, y2 in rects if y1 <= bottom and y2 >= top)
+        kept = subtract_intervals(outline[0], holes)
+        if not kept:
+            continue
+        if result and result[-1][1] == bottom and result[-1][2] == kept:
+            result[-1] = (result[-1][0], top, kept)
+        else:
+            result.append((bottom, top, kept))
+    return result
 
+
+lef_in, def_file, tech_lef, lef_out = sys.argv[1:5]
+
+layers = routing_layers(tech_lef)
+polygon = die_polygon(def_file)
+outline = polygon_bands(polygon)
 
 text = open(lef_in).read()
 obstruction = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.S | re.M)
 if not obstruction:
     sys.exit(f"abstract_outline: no OBS section in {lef_in}")
 
-layers = []
-for block in re.split(r"(?=^\s*LAYER\s)", obstruction.group(2), flags=re.M):
-    head = re.match(r"\s*LAYER\s+(\S+)\s*;", block)
-    if not head:
-        continue
-    shapes = []
-    for coordinates in re.findall(r"RECT\s+([-\d.\s]+);", block):
-        pieces = [tuple(float(value) for value in coordinates.split())]
-        for hole in notch:
-            pieces = [piece for rect in pieces for piece in cut(rect, hole)]
-        shapes += pieces
-    if re.search(r"POLYGON", block):
-        sys.exit(f"abstract_outline: polygon obstruction on {head.group(1)} is not handled")
-    if shapes:
-        layers.append((head.group(1), shapes))
 
-lines = ["    LAYER OVERLAP ;\n",
-         "      POLYGON " + " ".join(f"{x:g} {y:g}" for x, y in polygon) + " ;\n"]
-for layer, shapes in layers:
+# The writer also obstructs the notch on every layer of the technology, so a
+# layer counts as used only where its shapes reach into the L.
+def reaches_outline(rect):
+    x1, y1, x2, y2 = rect
+    for bottom, top, intervals in outline:
+        if bottom < y2 and top > y1 and any(low < x2 and high > x1 for low, high in intervals):
+            return True
+    return False
+
+
+used = set()
+layer = None
+for statement in statements(obstruction.group(2)):
+    if statement[:1] == ["LAYER"]:
+        layer = statement[1]
+    elif statement[:1] == ["RECT"] and len(statement) == 5:
+        x1, y1, x2, y2 = (picometres(value) for value in statement[1:])
+        if reaches_outline((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))):
+            used.add(layer)
+    elif statement:
+        sys.exit(f"abstract_outline: obstruction {' '.join(statement[:3])} of {lef_in} is not handled")
+
+# pin shapes by layer
+pins = {}
+for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text[:obstruction.start()], re.S | re.M):
+    layer = None
+    for statement in statements(body):
+        if statement[:1] == ["LAYER"]:
+            layer = statement[1]
+        elif statement[:1] == ["RECT"]:
+            values = statement[1:]
+            if values[:1] == ["MASK"]:
+                values = values[2:]
+            if layer is None or len(values) != 4:
+                sys.exit(f"abstract_outline: pin {name} has a shape that is not understood")
+            x1, y1, x2, y2 = (picometres(value) for value in values)
+            pins.setdefault(layer, []).append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        elif statement[:1] == ["POLYGON"]:
+            sys.exit(f"abstract_outline: pin {name} has a polygon, which is not handled")
+    used |= {statement[1] for statement in statements(body) if statement[:1] == ["LAYER"]}
+if not pins:
+    sys.exit(f"abstract_outline: no pin shape in {lef_in}")
+
+lines = []
+counts = []
+for layer, spacing in layers.items():
+    if layer not in used:
+        continue
+    clear = [(x1 - spacing, y1 - spacing, x2 + spacing, y2 + spacing) for x1, y1, x2, y2 in pins.get(layer, [])]
+    bands = subtract_rects(outline, clear)
     lines.append(f"    LAYER {layer} ;\n")
-    lines += [f"      RECT {x1:g} {y1:g} {x2:g} {y2:g} ;\n" for x1, y1, x2, y2 in shapes]
-text = text[:obstruction.start(2)] + "".join(lines) + text[obstruction.end(2):]
-open(lef_out, "w").write(text)
-print(f"abstract_outline: outline of {len(polygon)} vertices, {len(notch)} notch rectangles kept clear, "
-      f"obstructions on {len(layers)} layers")
+    rects = [(low, bottom, high, top) for bottom, top, intervals in bands for low, high in intervals]
+    lines += [f"      RECT {' '.join(microns(value) for value in rect)} ;\n" for rect in rects]
+    counts.append(f"{layer} {len(rects)}")
+lines += ["    LAYER OVERLAP ;\n",
+          "      POLYGON " + " ".join(f"{microns(x)} {microns(y)}" for x, y in polygon) + " ;\n"]
+left_out = sorted(used - set(layers))
+
+open(lef_out, "w").write(text[:obstruction.start(2)] + "".join(lines) + text[obstruction.end(2):])
+print(f"abstract_outline: outline of {len(polygon)} vertices, obstructions by layer: {', '.join(counts)}; "
+      f"left out: {' '.join(left_out) or 'none'}")

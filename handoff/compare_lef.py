@@ -343,32 +343,27 @@ def by_layer(shapes):
     return layers
 
 
-# The outline polygon on the OVERLAP layer is compared whole, since it
-# defines the notch. Every other layer is compared outside that polygon,
-# where the chip places and routes its own cells. Inside it the router's
-# wires, the strip between the rows and the die edge included, follow the
-# layout, and the chip keeps out of them.
+# Every layer is compared whole, the outline polygon on the OVERLAP layer
+# included, because the chip's router keeps to the obstructions inside the
+# outline as much as to those in the notch.
 def compare_obstructions(reference, view, report):
     old_layers = by_layer(reference.obstructions)
     new_layers = by_layer(view.obstructions)
     if not old_layers.get(OUTLINE_LAYER):
         raise LefError(f"the reference has no {OUTLINE_LAYER} outline")
-    rows = region(old_layers[OUTLINE_LAYER], f"reference {OUTLINE_LAYER}")
+    if not new_layers.get(OUTLINE_LAYER):
+        raise LefError(f"the view has no {OUTLINE_LAYER} outline")
 
     compared = 0
     for layer in sorted(old_layers.keys() | new_layers.keys()):
         old = region(old_layers.get(layer, []), f"reference {layer}")
         new = region(new_layers.get(layer, []), f"view {layer}")
-        place = "outline"
-        if layer != OUTLINE_LAYER:
-            old, new = region_minus(old, rows), region_minus(new, rows)
-            place = "outside the outline"
         if old or new:
             compared += 1
         for rect in region_rects(region_minus(old, new)):
-            report(f"obstruction {layer} {place}: RECT {text(rect)} in the reference only")
+            report(f"obstruction {layer}: RECT {text(rect)} in the reference only")
         for rect in region_rects(region_minus(new, old)):
-            report(f"obstruction {layer} {place}: RECT {text(rect)} in the view only")
+            report(f"obstruction {layer}: RECT {text(rect)} in the view only")
     return compared
 
 
@@ -422,7 +417,7 @@ def main():
     for line in differences:
         print(line)
     summary = (f"{arguments.view} against {arguments.reference}: macro {reference.name}, {len(reference.pins)} pins, "
-               f"{layers} obstruction layers outside the outline")
+               f"{layers} obstruction layers")
     if differences:
         count = f"{len(differences)} difference{'s' if len(differences) > 1 else ''}"
         print(f"lef_compare: FAIL, {count}, {summary}")

@@ -241,24 +241,25 @@ def compare(args):
 
     rows.sort(reverse=True)
     compared = len(rows)
-    print(f"views: {args.corner}: {compared} arcs compared at {len(points)} conditions"
+    heading = f"{args.corner} {args.mode}"
+    print(f"views: {heading}: {compared} arcs compared at {len(points)} conditions"
           + (f", not compared: {' '.join(args.skip)}" if args.skip else ""))
     for point in points:
         share, arc, count = worst[point]
-        print(f"views: {args.corner}: {point or 'ideal':<5} {count:4d} arcs, worst {100 * share:5.1f}% of its allowance ({arc})")
+        print(f"views: {heading}: {point or 'ideal':<5} {count:4d} arcs, worst {100 * share:5.1f}% of its allowance ({arc})")
     for share, kind, name, point, own, stated, error, allowed in rows[:5]:
-        print(f"views: {args.corner}: {kind:<11} {name:<16} {point or 'ideal':<5} macro {own:10.4g} view {stated:10.4g} "
+        print(f"views: {heading}: {kind:<11} {name:<16} {point or 'ideal':<5} macro {own:10.4g} view {stated:10.4g} "
               f"off {error:+9.4g}, {100 * share:.1f}% of the {allowed:.3g} allowed")
     for kind in ("latency_min", "latency_max"):
         for clock in ("clk", "hclk"):
             own = [macro[key][1] for key in macro if key[1] == clock and key[0].partition("@")[0] == kind]
-            print(f"views: {args.corner}: {kind} {clock}: macro {min(own):.4g} to {max(own):.4g} over the grid")
+            print(f"views: {heading}: {kind} {clock}: macro {min(own):.4g} to {max(own):.4g} over the grid")
     for failure in failures:
-        print(f"views: {args.corner}: FAIL: {failure}")
+        print(f"views: {heading}: FAIL: {failure}")
     if compared == 0:
-        print(f"views: {args.corner}: FAIL: no arc was compared")
+        print(f"views: {heading}: FAIL: no arc was compared")
         sys.exit(1)
-    print(f"views: {args.corner}: {'FAIL' if failures else 'PASS'}")
+    print(f"views: {heading}: {'FAIL' if failures else 'PASS'}")
     sys.exit(1 if failures else 0)
 
 
@@ -270,6 +271,7 @@ def main():
     grid.add_argument("grid")
     check = commands.add_parser("check", help="hold a view's arcs to the macro's at every condition")
     check.add_argument("--corner", required=True)
+    check.add_argument("--mode", required=True, help="the mode that both tables were timed in")
     check.add_argument("--skip", action="append", default=[], help="a port whose arcs Liberty cannot state")
     check.add_argument("--hold-uncertainty", type=float, required=True)
     check.add_argument("--grid", required=True, help="the conditions that both tables must hold")

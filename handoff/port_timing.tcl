@@ -1,9 +1,10 @@
 # Ports are timed with zero delays on their own clock, so that each slack
 # gives the arc of the view. The macro and its view are measured alike.
 
-# rst_n is asynchronous and bounded by a maximum delay that ignores clock
-# latency, which no Liberty arc states, so no path is timed from it.
-set asynchronous_inputs {rst_n}
+# In func rst_n is asynchronous and bounded by a maximum delay that ignores
+# clock latency, which no Liberty arc states, so no path is timed from it.
+# In shift it bypasses its synchronizer and is timed as an input on clk.
+set asynchronous_inputs [expr {$::env(MODE) eq "func" ? {rst_n} : {}}]
 
 # Conditions of the grid, in the order written
 proc grid_points {file} {

@@ -122,13 +122,15 @@ HANDOFF_DEF ?= $(CHECKS_LAYOUT)/final.def
 HANDOFF_NETLIST ?= $(CHECKS_LAYOUT)/final.v
 HANDOFF_SCRIPTS := handoff/setup.tcl $(filter flow/%,$(KIT_SETTINGS))
 HANDOFF_INPUTS := $(HANDOFF_DIR)/layout.sha256
-VIEW_SDC := $(HANDOFF_DIR)/sdc/teq_func.sdc
+VIEW_MODES := func shift
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/teq_$(corner).spef)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/teq_$(KIT)_$(corner).lib)
-VIEW_TABLES := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/macro_$(corner).tsv)
+VIEW_MODE_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(mode)/teq_$(KIT)_$(corner).lib))
+VIEW_MODE_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(mode)/macro_$(corner).tsv))
+VIEW_TABLES := $(filter $(HANDOFF_DIR)/func/%,$(VIEW_MODE_TABLES))
 VIEW_HOLD_UNCERTAINTY = $(shell echo 'source constraints/$(KIT).tcl; puts $$hold_uncertainty' | tclsh)
 
-handoff: $(HANDOFF_DIR)/teq.lef $(VIEW_SPEFS) $(VIEW_LIBS)
+handoff: $(HANDOFF_DIR)/teq.lef $(VIEW_SPEFS) $(VIEW_MODE_LIBS) $(VIEW_LIBS)
 
 # The routed layout is taken as it stands and never rebuilt from here. Its
 # digest changes only with its content, and the views follow it.
@@ -146,17 +148,22 @@ $(HANDOFF_DIR)/teq_%.spef: $(HANDOFF_INPUTS) handoff/extract.tcl $(HANDOFF_SCRIP
 		> $(@D)/extract_$*.log 2>&1 || { tail -5 $(@D)/extract_$*.log; rm -f $@; exit 1; }
 	@test -s $@
 
+# the writer's pins, with obstructions drawn from the outline, the pins and
+# the technology's spacings
+HANDOFF_TECH_LEF = $(shell echo 'source flow/$(KIT).tcl; puts $$tech_lef' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
 $(HANDOFF_DIR)/teq.lef: $(HANDOFF_INPUTS) handoff/abstract.tcl handoff/abstract_outline.py $(HANDOFF_SCRIPTS)
 	$(CHECKS_LAYOUT_ENV) DATABASE=$(HANDOFF_DB) LEF=$(@D)/abstract.lef $(CHECKS_LAYOUT_TOOL) handoff/abstract.tcl \
 		> $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
-	python3 handoff/abstract_outline.py $(@D)/abstract.lef $(HANDOFF_DEF) $@
+	@test -s "$(HANDOFF_TECH_LEF)" || { echo "handoff: no technology LEF for $(KIT)"; exit 1; }
+	python3 handoff/abstract_outline.py $(@D)/abstract.lef $(HANDOFF_DEF) $(HANDOFF_TECH_LEF) $@
 
-# Views are written from the functional constraints less the driving cells,
+# Views are written from each mode's constraints less the driving cells,
 # since a driving cell on the clock port would enter every arc.
-$(VIEW_SDC): constraints/teq_func.sdc $(filter constraints/%,$(KIT_SETTINGS))
+$(HANDOFF_DIR)/sdc/teq_%.sdc: constraints/teq_%.sdc $(filter constraints/%,$(KIT_SETTINGS))
 	@mkdir -p $(@D)
 	cp $(filter constraints/%,$(KIT_SETTINGS)) $(@D)/
-	grep -v '^[[:space:]]*set_driving_cell' constraints/teq_func.sdc > $@
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@
 
 $(HANDOFF_DIR)/teq_view.v: $(HANDOFF_INPUTS) handoff/wrappers.py
@@ -165,13 +172,28 @@ $(HANDOFF_DIR)/teq_view.v: $(HANDOFF_INPUTS) handoff/wrappers.py
 $(HANDOFF_DIR)/teq_pair.v: $(HANDOFF_INPUTS) handoff/wrappers.py
 	python3 handoff/wrappers.py pair $(HANDOFF_NETLIST) teq $@
 
-# each corner in a session of its own, with only its Liberty loaded
-$(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(VIEW_SDC) handoff/timing_view.tcl \
-		$(HANDOFF_SCRIPTS)
-	$(CHECKS_LAYOUT_ENV) CORNER=$* LIB=$@ DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_DIR)/teq_$*.spef VIEW_SDC=$(VIEW_SDC) \
-		$(CHECKS_LAYOUT_TOOL) handoff/timing_view.tcl > $(@D)/writer_$*.log 2>&1 \
-		|| { tail -5 $(@D)/writer_$*.log; rm -f $@; exit 1; }
-	@test -s $@
+# The model of each mode at each corner, in a session of its own with only
+# that corner's Liberty loaded: $(1) mode
+define view_mode_model
+$(HANDOFF_DIR)/$(1)/teq_$(KIT)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/teq_%.spef $(HANDOFF_DIR)/sdc/teq_$(1).sdc \
+		handoff/timing_view.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	$$(CHECKS_LAYOUT_ENV) CORNER=$$* MODE=$(1) LIB=$$@ DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_DIR)/teq_$$*.spef \
+		VIEW_SDC=$(HANDOFF_DIR)/sdc/teq_$(1).sdc $$(CHECKS_LAYOUT_TOOL) handoff/timing_view.tcl > $$(@D)/writer_$$*.log 2>&1 \
+		|| { tail -5 $$(@D)/writer_$$*.log; rm -f $$@; exit 1; }
+	@test -s $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_model,$(mode))))
+
+# One view of each corner holds both modes. scan_mode alone selects a mode's
+# own arcs, since these differ only where it switches the reset bypass, and a
+# chip that leaves scan_en free, as in capture, then still sees one mode.
+VIEW_MODE_PORTS_func := scan_mode=0
+VIEW_MODE_PORTS_shift := scan_mode=1
+
+$(HANDOFF_DIR)/teq_$(KIT)_%.lib: $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(mode)/teq_$(KIT)_%.lib) handoff/merge_modes.py
+	python3 handoff/merge_modes.py $(foreach mode,$(VIEW_MODES),--mode $(mode) $(VIEW_MODE_PORTS_$(mode)) \
+		$(HANDOFF_DIR)/$(mode)/teq_$(KIT)_$*.lib) $@ || { rm -f $@; exit 1; }
 
 # Each corner's grid of port conditions spans the tables of its own view.
 VIEW_GRIDS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/grid_$(corner).tsv)
@@ -181,48 +203,58 @@ $(HANDOFF_DIR)/grid_%.tsv: $(HANDOFF_DIR)/teq_$(KIT)_%.lib handoff/compare_views
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The macro's own port timing, read from the DEF as sign-off reads it. Every
-# corner and condition is a session of its own on one thread, four at a
-# time, and the ideal ones go first because they also measure port skew.
+# mode, corner and condition is a session of its own on one thread, four at
+# a time, and the ideal ones go first because they also measure port skew.
 VIEW_SESSIONS := 4
 VIEW_OPEN_TOOL := openroad -no_splash -threads 1 -exit
-MACRO_DIR := $(HANDOFF_DIR)/macro
-macro_session = log=$(MACRO_DIR)/$$1/$$2.log; \
-	KIT=$(KIT) THREADS=1 CORNER=$$1 POINT=$$2 GRID=$(HANDOFF_DIR)/grid_$$1.tsv TABLE=$(MACRO_DIR)/$$1/$$2.tsv \
-	DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$$1.spef VIEW_SDC=$(VIEW_SDC) $(VIEW_OPEN_TOOL) handoff/macro_timing.tcl \
-	> $$log 2>&1 || { tail -5 $$log; exit 1; }
+macro_session = dir=$(HANDOFF_DIR)/$$1/macro/$$2; \
+	KIT=$(KIT) THREADS=1 MODE=$$1 CORNER=$$2 POINT=$$3 GRID=$(HANDOFF_DIR)/grid_$$2.tsv TABLE=$$dir/$$3.tsv \
+	DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_DIR)/teq_$$2.spef VIEW_SDC=$(HANDOFF_DIR)/sdc/teq_$$1.sdc \
+	$(VIEW_OPEN_TOOL) handoff/macro_timing.tcl > $$dir/$$3.log 2>&1 || { tail -5 $$dir/$$3.log; exit 1; }
 
-$(VIEW_TABLES) &: $(HANDOFF_INPUTS) $(VIEW_SPEFS) $(VIEW_GRIDS) $(VIEW_SDC) handoff/macro_timing.tcl \
-		handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
-	rm -rf $(MACRO_DIR) $(VIEW_TABLES)
-	mkdir -p $(addprefix $(MACRO_DIR)/,$(VIEW_CORNERS))
-	{ printf '%s ideal\n' $(VIEW_CORNERS); \
-		for corner in $(VIEW_CORNERS); do cut -f1 $(HANDOFF_DIR)/grid_$$corner.tsv | uniq | sed "s/^/$$corner /"; done; } \
-		| xargs -P $(VIEW_SESSIONS) -L 1 sh -c '$(macro_session)' session
-	for corner in $(VIEW_CORNERS); do cat $(MACRO_DIR)/$$corner/*.tsv > $(HANDOFF_DIR)/macro_$$corner.tsv; done
+$(VIEW_MODE_TABLES) &: $(HANDOFF_INPUTS) $(VIEW_SPEFS) $(VIEW_GRIDS) $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/sdc/teq_$(mode).sdc) \
+		handoff/macro_timing.tcl handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
+	rm -rf $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(mode)/macro) $(VIEW_MODE_TABLES)
+	mkdir -p $(foreach mode,$(VIEW_MODES),$(addprefix $(HANDOFF_DIR)/$(mode)/macro/,$(VIEW_CORNERS)))
+	{ for mode in $(VIEW_MODES); do printf "$$mode %s ideal\n" $(VIEW_CORNERS); done; \
+		for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+			cut -f1 $(HANDOFF_DIR)/grid_$$corner.tsv | uniq | sed "s/^/$$mode $$corner /"; \
+		done; done; } | xargs -P $(VIEW_SESSIONS) -L 1 sh -c '$(macro_session)' session
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		cat $(HANDOFF_DIR)/$$mode/macro/$$corner/*.tsv > $(HANDOFF_DIR)/$$mode/macro_$$corner.tsv; \
+	done; done
 
-# View of one corner against the macro at every condition of its grid, in one
-# session: $(1) view, $(2) corner of the macro, $(3) folder
-view_check = rm -f $(3)/view_$(2).tsv; \
-	{ KIT=$(KIT) THREADS=1 VIEW=$(1) GRID=$(HANDOFF_DIR)/grid_$(2).tsv TABLE=$(3)/view_$(2).tsv \
+# View of one corner against the macro in one mode at every condition of its
+# grid, in one session: $(1) view, $(2) corner of the macro, $(3) mode, $(4)
+# folder. In func rst_n is an asynchronous input bounded by a maximum delay
+# that ignores clock latency, which a Liberty arc cannot state, so its arcs
+# are left out there.
+VIEW_SKIP_func := --skip rst_n
+view_check = mkdir -p $(4)/$(3); rm -f $(4)/$(3)/view_$(2).tsv; \
+	{ KIT=$(KIT) THREADS=1 MODE=$(3) VIEW=$(1) GRID=$(HANDOFF_DIR)/grid_$(2).tsv TABLE=$(4)/$(3)/view_$(2).tsv \
 	WRAPPER=$(HANDOFF_DIR)/teq_view.v MACRO_LEF=$(HANDOFF_DIR)/teq.lef $(VIEW_OPEN_TOOL) handoff/check_view.tcl \
-	> $(3)/check_$(2).log 2>&1 || { tail -5 $(3)/check_$(2).log; false; }; } \
-	&& python3 handoff/compare_views.py check --corner $(2) --skip rst_n --hold-uncertainty $(VIEW_HOLD_UNCERTAINTY) \
-		--grid $(HANDOFF_DIR)/grid_$(2).tsv $(HANDOFF_DIR)/macro_$(2).tsv $(3)/view_$(2).tsv
+	> $(4)/$(3)/check_$(2).log 2>&1 || { tail -5 $(4)/$(3)/check_$(2).log; false; }; } \
+	&& python3 handoff/compare_views.py check --corner $(2) --mode $(3) $(VIEW_SKIP_$(3)) \
+		--hold-uncertainty $(VIEW_HOLD_UNCERTAINTY) --grid $(HANDOFF_DIR)/grid_$(2).tsv \
+		$(HANDOFF_DIR)/$(3)/macro_$(2).tsv $(4)/$(3)/view_$(2).tsv
 
-VIEW_CHECK_INPUTS := $(VIEW_LIBS) $(VIEW_TABLES) $(VIEW_GRIDS) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef \
+# one view in every mode: $(1) view, $(2) corner of the macro, $(3) folder
+view_modes_check = failed=0; \
+	$(foreach mode,$(VIEW_MODES),{ $(call view_check,$(1),$(2),$(mode),$(3)); } || failed=1;) \
+	test $$failed = 0
+
+VIEW_CHECK_INPUTS := $(VIEW_LIBS) $(VIEW_MODE_TABLES) $(VIEW_GRIDS) $(HANDOFF_DIR)/teq_view.v $(HANDOFF_DIR)/teq.lef \
 	handoff/check_view.tcl handoff/port_timing.tcl handoff/compare_views.py
 
-# rst_n is an asynchronous input bounded by a maximum delay that ignores
-# clock latency, which a Liberty arc cannot state, so its arcs are left out.
 views: $(VIEW_CHECK_INPUTS)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
-		$(call view_check,$(HANDOFF_DIR)/teq_$(KIT)_$$corner.lib,$$corner,$(HANDOFF_DIR)) || failed=1; \
+		( $(call view_modes_check,$(HANDOFF_DIR)/teq_$(KIT)_$$corner.lib,$$corner,$(HANDOFF_DIR)) ) || failed=1; \
 	done; exit $$failed
 
-# A bad view must be judged and rejected: $(1) label, $(2) view, $(3) corner
-# of the macro, $(4) folder
+# A bad view must be judged in every mode and rejected: $(1) label, $(2)
+# view, $(3) corner of the macro, $(4) folder
 define view_case
-	{ $(call view_check,$(2),$(3),$(4)); } > $(4)/result.txt 2>&1; \
+	( $(call view_modes_check,$(2),$(3),$(4)) ) > $(4)/result.txt 2>&1; \
 	bash tests/reject.sh "$(1)" $$? $(4)/result.txt '^views: .*: FAIL$$' 'FAIL:'
 endef
 

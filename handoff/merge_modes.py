@@ -10,6 +10,13 @@ import sys
 # sees the mode's own arcs, and one that leaves them free sees all of them.
 MODE_GROUP = "test_mode"
 
+# Two sessions of the writer round some values apart by a fraction of a
+# picosecond (up to 0.22 ps on IHP). Arcs whose values all agree within
+# 0.5 ps are taken as alike and written with the first mode's values, which
+# stays far inside the views check's floor of 1 ps (ASAP7) and 5 ps (IHP).
+ALIKE_PS = 0.5
+NUMBER = re.compile(r"(?<![\w.])-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?(?![\w.])")
+
 
 class MergeError(Exception):
     pass
@@ -58,6 +65,10 @@ class Library:
         cells = groups(self.text, r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{')
         if len(cells) != 1:
             raise MergeError(f"{path} holds {len(cells)} cells")
+        unit = re.search(r'^\s*time_unit\s*:\s*"?1(ps|ns)"?\s*;', self.text, re.M)
+        if not unit:
+            raise MergeError(f"{path} has no time unit of 1ps or 1ns")
+        self.alike = ALIKE_PS / (1000.0 if unit.group(1) == "ns" else 1.0)
         self.cell_start, self.cell_end, match = cells[0]
         self.cell_name = match.group(1)
         self.cell = self.text[self.cell_start:self.cell_end]
@@ -98,6 +109,18 @@ def attribute(timing, name):
 def arc_key(timing):
     return (attribute(timing, "related_pin"), attribute(timing, "timing_type"),
             attribute(timing, "sdf_cond") is not None)
+
+
+def alike(first, second, tolerance):
+    if len(first) != len(second):
+        return False
+    for one, other in zip(first, second):
+        if NUMBER.sub("#", " ".join(one.split())) != NUMBER.sub("#", " ".join(other.split())):
+            return False
+        pairs = zip(NUMBER.findall(one), NUMBER.findall(other))
+        if any(abs(float(a) - float(b)) > tolerance for a, b in pairs):
+            return False
+    return True
 
 
 def rename_templates(timing, names):
@@ -167,8 +190,8 @@ def merge(modes, output):
                 arcs.setdefault(arc_key(timing), {}).setdefault(mode, []).append(timing)
         written = []
         for key, by_mode in arcs.items():
-            texts = [sorted(" ".join(timing.split()) for timing in by_mode.get(mode, [])) for mode, _, _ in libraries]
-            if all(text == texts[0] for text in texts):
+            groups_of = [by_mode.get(mode, []) for mode, _, _ in libraries]
+            if all(alike(groups_of[0], other, first.alike) for other in groups_of[1:]):
                 written += by_mode[first_mode]
                 shared_arcs += len(by_mode[first_mode])
                 continue

@@ -6,6 +6,11 @@
 # In shift it bypasses its synchronizer and is timed as an input on clk.
 set asynchronous_inputs [expr {$::env(MODE) eq "func" ? {rst_n} : {}}]
 
+# In shift rst_n also reaches the first stage of the fabric-side reset copy,
+# bounded by a maximum delay that ignores clock latency, which no Liberty arc
+# states, so only its paths to its own clock are timed.
+set own_clock_inputs [expr {$::env(MODE) eq "shift" ? {rst_n} : {}}]
+
 # Conditions of the grid, in the order written
 proc grid_points {file} {
     set points {}
@@ -74,7 +79,7 @@ proc worst_path {delay args} {
 }
 
 proc measure_ports {file {suffix ""}} {
-    global asynchronous_inputs
+    global asynchronous_inputs own_clock_inputs
     set inputs {}
     set outputs {}
     foreach port [get_ports *] {
@@ -96,8 +101,12 @@ proc measure_ports {file {suffix ""}} {
         set name [get_full_name $port]
         set clock [port_clock $name]
         set period [get_property [get_clocks $clock] period]
-        set late [worst_path max -from $port]
-        set early [worst_path min -from $port]
+        set ends {}
+        if {$name in $own_clock_inputs} {
+            set ends [list -to [get_clocks $clock]]
+        }
+        set late [worst_path max -from $port {*}$ends]
+        set early [worst_path min -from $port {*}$ends]
         puts $table [join [list setup$suffix $name $clock [expr {$late eq "" ? "none" : $period - $late}]] \t]
         puts $table [join [list hold$suffix $name $clock [expr {$early eq "" ? "none" : -$early}]] \t]
     }

@@ -15,10 +15,31 @@ Views
 The checked views of both kits are committed in ``views/``: the LEF abstract,
 which declares the L outline, and Liberty at every corner (ASAP7 SS, TT, FF;
 IHP slow, typical, fast). Sign-off holds them to a fresh build of the routed
-layout, and ``make update-views KIT=...`` renews them. Each Liberty view was
-written in a session of its own with one corner loaded. Its port arcs and
-clock insertion delay agree with the macro's own timing within 5% over the
-whole range of its tables (``make views``).
+layout, and ``make update-views KIT=...`` renews them.
+
+The abstract obstructs every routing layer that the macro uses over the
+whole L, less a clearance around each pin, so the chip routes nothing over
+the instance (specification, Abstract). The notch is free on every layer.
+
+Each Liberty file holds both modes of the macro, ``func`` and ``shift``. The
+model of each mode was written in a session of its own with one corner
+loaded, from that mode's constraints less the driving cells. Arcs that are
+alike in both modes are written once, and the others belong to the mode
+values ``func`` and ``shift`` of the mode group ``test_mode``, which hold
+when ``scan_mode`` is 0 and 1. A timer that sets ``scan_mode`` by case
+analysis sees the arcs of that mode, and one that leaves it free sees both.
+The modes differ in the arcs of ``rst_n``, which in shift bypasses the reset
+synchronizer and has setup and hold arcs to ``clk`` at the compute
+flip-flops. Every other arc, those of the scan ports included, agrees within
+0.5 ps between the two models and is written once. ``scan_en`` and
+``scan_mode`` have no arcs, since each mode holds them constant.
+
+The port arcs and clock insertion delay of each view agree with the macro's
+own timing within 5% in each mode over the whole range of its tables (``make
+views``). The macro is timed with the mode's constraints, and the view with
+the mode's clocks and values of ``scan_mode`` and ``scan_en``. In ``func``
+the arcs of ``rst_n`` are left out, because the macro bounds ``rst_n`` by a
+maximum delay that ignores clock latency, which no Liberty arc states.
 
 .. list-table:: Index range of the Liberty tables
    :header-rows: 1
@@ -43,13 +64,16 @@ Input arcs are thereby held at every pair of clock and data slew on the grid,
 and output arcs at every pair of clock slew and load. A chip that keeps each
 pin within its maximum transition and capacitance stays inside the tables.
 
-The LEF states the L as a polygon on the ``OVERLAP`` layer and keeps its
-obstructions out of the notch. Neither kit's technology LEF defines that
-layer, so OpenROAD drops the polygon with a warning (ODB-0176) and sees the
-macro's bounding box. A chip flow either defines the layer in its own
-technology LEF (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``), for a tool
-that honours it, or places the converter interface in the notch as fixed
-cells.
+The LEF states the L as a polygon on the ``OVERLAP`` layer, the last of its
+obstructions. The IHP technology LEF defines that layer, so OpenROAD reads
+the view over it without a warning and keeps the L as two boxes, and its
+detailed placer leaves a cell of the chip in the notch. The ASAP7
+technology LEF does not define it, so OpenROAD warns (ODB-0176), drops the
+polygon and sees the macro as its bounding box, and its placer reports a
+cell in the notch as an overlap with the instance. An ASAP7 chip flow that
+places cells in the notch defines the layer in its own copy of the
+technology LEF (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``), or places the
+converter interface there as fixed cells.
 
 Package
 -------
@@ -77,7 +101,8 @@ SS, TT and FF on ASAP7 and for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
      - abstract with pins, obstructions and the L outline (see Views)
      - ``make handoff``, stamped by ``make handoff-views``
    * - ``teq_KIT_CORNER.lib``
-     - timing model of each corner, held to the macro by ``make views``
+     - timing model of each corner with the arcs of both modes, held to the
+       macro in each mode by ``make views``
      - ``make handoff``, stamped by ``make handoff-views``
    * - ``teq_KIT.v``
      - netlist without supply pins, fill and tap cells included
@@ -153,8 +178,9 @@ names. The two packages differ as follows.
        each kit in sign-off's count on the layout of release 1.2, 41 and 49
        in release 1.1)
    * - ``teq_KIT.lef``
-     - the same size, L outline, pins, pin layers and pin order; the
-       obstructions follow the wires that were routed again
+     - the same size, L outline, pins, pin layers, pin order and
+       obstructions (specification, Abstract); on IHP the pins' antenna
+       figures follow the wires that were routed again
    * - ``teq_KIT_CORNER.lib``
      - written again from the revision's routed layout at every corner and
        held to it by ``make views REV=r1``; the committed copies are in
@@ -194,14 +220,12 @@ below are those of the grade's sign-off in the release run of release 1.3.
        3,953 um2 in sign-off's count, and 12.9% of the cells SLVT
    * - LEF
      - the same size, L outline, pin names, pin layers and pin shapes, and
-       no obstruction outside the outline (``make lef-compare``); the
-       obstructions inside the outline, the strip along the die edge
-       included, follow the grade's wires, so a chip that routes over the
-       macro must route again with this LEF
+       since the views of both modes (runs record Hand-off views held to the
+       macro's timing) the same obstructions (``make lef-compare``)
    * - Liberty
      - written from the grade's layout at SS, TT and FF, with the compute
        ports' arcs at the new period, held to the layout within 5% over
-       the tables' grid
+       the tables' grid in each mode
    * - ``clk``
      - 1.2 GHz (0.8334 ns), 25 ps of setup uncertainty; insertion delay
        213 / 163 / 135 ps at SS / TT / FF against 214 / 163 / 135 ps, skew

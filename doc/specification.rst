@@ -763,6 +763,33 @@ supply at those crossings alone, so the top straps between them count
 toward the macro's share. The feed points are generated from the routed
 layout.
 
+Abstract
+--------
+
+The LEF abstract gives the L outline, the pins and one obstruction for each
+routing layer that the macro uses, which are M1 to M6 on ASAP7 and Metal1 to
+Metal5 with TopMetal1 on IHP. Each obstruction covers the whole L except a
+clearance around every pin on its layer. The clearance is the widest spacing
+that the technology LEF gives the layer (18 nm on ASAP7 M1 to M3 and 72 nm on
+M4 to M6, 0.60 um on IHP Metal1 to Metal5 and 1.64 um on TopMetal1), so the
+chip's wires reach the signal pins from outside the edges and its straps reach
+the supply pins from above without a spacing fault.
+
+The chip may route nothing else over the macro. A wire of the chip across the
+instance would couple to the macro's own wires, which the delivered parasitics
+and Liberty views do not allow for, so the macro would no longer have the
+timing that was signed off. An abstract that obstructs wire by wire, as the
+layout tool writes it, leaves tracks free between the macro's wires and
+follows every change of the routing. The whole-layer obstructions depend only
+on the outline and the pins, so every layout on one floorplan (``teq_asap7``,
+its revision 1 and the speed grade) has the same abstract. Implant, well and
+other base layers are left out, because the chip's router does not read them
+and the chip's cells never overlap the instance.
+
+The L is stated as a polygon on the ``OVERLAP`` layer, after every other
+obstruction, because a reader whose technology LEF lacks that layer drops the
+obstructions that follow it. The notch is free on every layer.
+
 Revisions
 ---------
 
@@ -950,8 +977,8 @@ Floorplan
 
 The grade keeps the outline, notch, rows, regions, pin placement and power
 grid of ``teq_asap7``, so its LEF equals that of ``teq_asap7`` in size,
-outline, pins and the obstructions outside the rows, which ``make
-lef-compare`` checks. Utilization outside the notch must stay at or under
+outline, pins and obstructions (Abstract), which ``make lef-compare``
+checks. Utilization outside the notch must stay at or under
 58.0% at finish, as for ``teq_asap7``. The clock tree, the scan chains
 ordered by clock leaf and the hold margins by path class are those of
 ``teq_asap7`` (Clocking and clock gating, Hold margins, Scan), with the same

@@ -484,7 +484,7 @@ standard-cell area without fill.
      - row_first
    * - views of both modes and a covering abstract
      - both, five levels
-     - a3f716a
+     - d993f72
      - every Liberty view within 5% of the macro in func and shift at every corner and grid point, every bad view and LEF rejected, rebuilt PASS
      -
      -

@@ -232,7 +232,7 @@ obstruction rectangle (M1 over the L above the notch) passes the check of
 release 1.3, which compared obstructions only outside the outline, and is
 rejected now.
 
-``make views views-cases update-views`` ran on all five levels at a3f716a
+``make views views-cases update-views`` ran on all five levels at d993f72
 in the working build, whose layouts are those of the release-1.3 build,
 with three macro sessions at a time. Each level took about 40 minutes, 102
 macro sessions where the functional check had 51. ``make lef-compare

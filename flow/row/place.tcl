@@ -48,9 +48,11 @@ estimate_parasitics -placement
 global_connect
 check_placement -verbose
 check_supplies
-# The released views carry no arc at the instances' rst_n pins, whose
-# asynchronous reset each instance bounds inside, so the timer lists those
-# two pins as unconstrained endpoints. Anything else fails.
+# The flow times the functional mode, in which the views carry no arc at the
+# instances' rst_n pins: each instance synchronizes its reset inside, and
+# rst_n's arcs to clk belong to the shift mode (scan_mode at 1, the bypass),
+# which sign-off times with the views. So the timer lists those two pins as
+# unconstrained endpoints here. Anything else fails.
 if {[regexp -nocase {warning|error} $::constraint_log]} {
     fail "the constraints name objects that do not exist or do nothing"
 }

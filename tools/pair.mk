@@ -144,3 +144,35 @@ pair-picture: doc/images/teq_$(PAIR_KIT).png
 doc/images/teq_$(PAIR_KIT).png: $(PAIR_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $(PAIR_LAYOUT)/final.png $@
+
+# The row's own static drop from its supply pins down to where the chip's
+# straps cross each instance's top straps. Each instance draws its current
+# at its crossings as its own level's drop run, fed there, took it, and the
+# row's cells draw theirs at their rails. The platform gives ASAP7's
+# resistances in kilohms and the technology LEF none, so the set_layer_rc
+# script is read with a factor of 1000.
+PAIR_DROP_LEVEL = $(BUILD)/signoff/teq_$(KIT_FAMILY)_r1
+PAIR_DROP_ROW = $(BUILD)/signoff/teq_$(PAIR_KIT)
+PAIR_DROP_CURRENTS ?= $(PAIR_DROP_LEVEL)/ir
+PAIR_DROP_TECH = $(shell echo 'source flow/$(KIT_FAMILY).tcl; puts $$tech_lef' | FLOW_HOME=$(FLOW_HOME) tclsh)
+PAIR_DROP_RC = $(if $(filter asap7,$(KIT_FAMILY)),--rc $(shell echo 'source flow/asap7.tcl; puts $$rc_script' | FLOW_HOME=$(FLOW_HOME) tclsh) --rc-unit 1000)
+PAIR_DROP = python3 handoff/row_drop.py --kit $(KIT_FAMILY) --tech $(PAIR_DROP_TECH) $(PAIR_DROP_RC) \
+	--macro-lef $(PAIR_MACRO_LEF) --crossings signoff/teq_$(KIT_FAMILY).crossings.toml \
+	--instance-report $(PAIR_DROP_LEVEL)/report.json --row-power $(PAIR_DROP_ROW)/power/instances.tsv \
+	--volts $(if $(filter asap7,$(KIT_FAMILY)),0.7,1.2)
+.PHONY: pair-drop pair-drop-cases
+pair-drop:
+	$(PAIR_DROP) $(if $(PAIR_DROP_CURRENTS),--currents $(PAIR_DROP_CURRENTS)) $(PAIR_LAYOUT)/final.def
+
+# bad inputs drawn on the ASAP7 row: no straps over the east instance, one
+# strap at a tenth of its width, a current file cut short
+pair-drop-cases:
+	@test "$(KIT_FAMILY)" = asap7 || { echo "pair-drop-cases: the cases are drawn on the ASAP7 row"; exit 1; }
+	@mkdir -p $(PAIR_BUILD)/cases
+	@for case in tests/cases/row_drop_*.py; do \
+		name=$$(basename $$case .py); dir=$(PAIR_BUILD)/cases/$$name; rm -rf $$dir; \
+		verdict=$$(sed -n 's/^VERDICT = "\(.*\)"$$/\1/p' $$case); \
+		python3 $$case $(PAIR_LAYOUT)/final.def $(PAIR_DROP_LEVEL)/ir $$dir || exit 1; \
+		$(PAIR_DROP) --currents $$dir/ir $$dir/final.def > $$dir.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir.txt "$${verdict:?no VERDICT in $$case}" || exit 1; \
+	done

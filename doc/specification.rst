@@ -763,6 +763,16 @@ supply at those crossings alone, so the top straps between them count
 toward the macro's share. The feed points are generated from the routed
 layout.
 
+The row's share is checked by the project's own script (``make pair-drop``),
+because sign-off of a row draws each instance's current from a single point.
+The script builds the row's supply wires and vias from the routed layout with
+the kit's resistances and feeds them at the row's supply pins. Each instance
+draws its current at its crossings, in the shares that its own level's drop
+run takes at each of them, and each of the row's own cells draws its power at
+its rail. The via between a chip strap and a top strap counts toward the
+row's share. Every crossing and every cell of the row must stay within that
+share.
+
 Abstract
 --------
 

@@ -84,11 +84,129 @@ of the die, 4.9 um from the nearest VSS crossing along a 0.288 um M6 strap,
 and now also carries the drop along that strap. On IHP the 4 um TopMetal1
 straps add less than 0.01 points.
 
+The row's drop down to the crossings
+------------------------------------
+
+Sign-off of a row draws each instance's whole current from one point at the
+instance's centre on its top strap, so on ASAP7 it read 0.906% (VDD) and
+0.910% (VSS) at ``u_west`` (40.035, 56.544), with about 17 mA a rail crowded
+into one M6 strap. ``handoff/row_drop.py`` (``make pair-drop``) stands in for
+the row's share. It builds the resistor network of VDD and VSS from the
+row's final DEF: the M8 pins and straps, the M7 straps, the ring and its
+rails, and every via between them, including the M6 to M7 via at each
+crossing. Via arrays are cut into pieces of 0.5 um along their length, so
+that an array meets its wires over its whole footprint. The network is fed
+at the row's pin shapes, as sign-off feeds it. Each instance draws its
+current at its crossings, in the shares that its own level's drop run took
+at each feed point, read from that run's ``ir/NET.current.csv``. Where a
+feed point's square holds no node of the strap, that run fed the nearest
+node (21.836 um for the crossing at x = 22.005 um), and the script does the
+same. The shares must add up to the level's power over the supply within
+0.5%. Each of the row's own cells draws its power from sign-off's power
+table of the row at the rail next to its origin.
+
+On ASAP7 the technology LEF has no resistance, so the layers and cuts take
+the platform's ``setRC.tcl`` figures, each layer's per micron at its minimum
+width: M1 1.268, M2 0.832, M5 0.463, M6 0.380 and M7 0.401 ohm a square, and
+17.2 (V1 to V3), 11.8 (V4, V5), 8.2 (V6, V7) and 6.3 (V8) ohm a cut. These
+equal the figures of sign-off's drop run. M8 has none, and needs none,
+because the row's M8 straps are its pins and are fed along their whole
+length. The script fails on a wire without a resistance outside the pins. On
+IHP the figures are the technology LEF's ``RESISTANCE RPERSQ`` and via
+``RESISTANCE``.
+
+Runs
+~~~~
+
+The sign-off runs were made at 4d4191a with signoff 1.6d and the script
+at fe60290, on the layouts of the working build. The row's final DEF has
+SHA-256 74f19454… on ASAP7 and bef38d6e… on IHP, both later than those of
+the row's last sign-off (e49b88fd… and eb6bd2a7…).
+
+* ``signoff run signoff/teq_asap7_r1.toml --only power,ir -j 1`` gave the
+  currents at the crossings, SIGNOFF PARTIAL with 0.480% / 0.650% as in the
+  table above and 11.562 mW, so 16.517 mA a rail.
+* ``signoff run signoff/teq_pair_asap7.toml --only power -j 1`` and the same
+  for ``teq_pair_ihp`` gave the row's power tables on these layouts (23.446
+  and 114.07 mW, of which the row's own cells take 0.322 and 0.838 mW).
+* ``make pair-drop KIT=asap7``, ``make pair-drop KIT=ihp
+  PAIR_DROP_CURRENTS=`` and ``make pair-drop-cases KIT=asap7`` read the
+  folders of those runs.
+
+No drop run of ``teq_ihp_r1`` fed at the crossings was made, so on IHP each
+instance's 47.18 mA is split equally over its 90 (VDD) and 93 (VSS)
+crossings. There the TopMetal2 straps are the row's pins, so the drop down
+to a crossing is that of its TopVia2 array alone.
+
+::
+
+    row_drop: VDD: worst crossing 0.419% (2.932 mV) at the VDD crossing of u_west at (42.633, 7.944)
+    row_drop: VDD: worst cell of the row 0.735% (5.148 mV) at the row's cell load_slew565
+    row_drop: VSS: worst crossing 0.409% (2.863 mV) at the VSS crossing of u_west at (33.831, 18.360)
+    row_drop: VSS: worst cell of the row 0.564% (3.947 mV) at the row's cell load_slew388
+    row_drop: FAIL: above 0.5% of the supply: VDD 0.735% at the row's cell load_slew565; VSS 0.564% at the row's cell load_slew388
+
+.. list-table:: The row's static drop per rail, VDD / VSS
+   :header-rows: 1
+
+   * - Row
+     - Sign-off, one point per instance
+     - Own check, worst crossing
+     - Own check, worst cell of the row
+   * - ``teq_pair_asap7``
+     - 0.906% / 0.910%
+     - 0.419% / 0.409%
+     - 0.735% / 0.564%
+   * - ``teq_pair_ihp``
+     - 2.07% / 1.70%
+     - 0.010% / 0.009%
+     - 1.958% / 1.969%
+
+Down to the crossings the ASAP7 row keeps its 0.5%. The worst crossing is
+the lowest one of a strap, 8.8 um below the centre of the lowest M8 strap,
+whose current runs down the M7 strap. The row's own cells do not keep it. The worst lie in
+the south ring (``load_slew565`` at (37.584, 1.35) and ``load_slew388`` at
+(74.79, 1.62)), which lies below the lowest M8 strap, on 18 nm M1 and M2
+rails that meet the M7 straps of their net only every 17.6 um. The stack
+at x = 42.633 um already sits at 3.31 mV, because its M7 strap also feeds
+the instance's lowest crossings, and the rail adds 1.84 mV from there to
+``load_slew565``. Sign-off's
+own row run shows the same, under the instance's figure: its voltage file
+gives 0.748% (VDD) at ``load_slew573`` (37.935, 1.62) and 0.497% (VSS)
+beside it. On IHP the worst cell is the clock root buffer ``clk_root359``
+in the north ring, where sign-off also found its worst, so the method agrees
+there within 0.11 points on VDD. On VSS it reads 0.27 points more, on a
+layout whose grid is being changed.
+
+Checks of the script
+~~~~~~~~~~~~~~~~~~~~
+
+A single M7 strap 10.8 um long and 0.544 um wide, fed at one end with 1 mA
+drawn at the other, was solved as twelve resistors of 0.9 um. The solver
+gave 7.9610 mV, and by hand 0.401 × 10.8 / 0.544 × 1 mA = 7.9610 mV. Every
+run also checks that the current leaving the pins equals the current drawn.
+Cutting the vias into pieces of 2, 0.5, 0.25 and 0.1 um gave 0.456%, 0.419%,
+0.417% and 0.416% at the worst VDD crossing, and 0.811%, 0.735%, 0.747% and
+0.740% at the worst cell. The three bad inputs were rejected:
+
+::
+
+    row_drop: error: .../row_drop_no_straps/final.def: the VDD crossing of u_east at (77.841, 29.544) is not connected to the supply pins
+    row_drop: FAIL: above 0.5% of the supply: VDD 3.407% at the VDD crossing of u_east at (130.653, 67.344); ...
+    row_drop: error: .../row_drop_truncated_current/final.def: .../ir/VDD.current.csv:120799: unread line 'M1,50.7420,'
+
+The current file of the working build's ``teq_asap7_r1`` run, fed over the
+pins, was refused as well, because its feed points take 0.980 mA of the
+16.517 mA.
+
 Not checked
 -----------
 
 Each feed point is a square as wide as the top strap (0.288 um on ASAP7,
 4 um on IHP), while the real crossing is 0.544 by 0.288 um and 10 by 4 um,
 so the figures err slightly high. The vias between the chip's straps and the
-top straps belong to neither run here. The row's own drop down to the
-crossings was not run, and no other check of the five levels was run again.
+top straps belong to neither level's run, and the row's own check counts
+them. That check draws each of the row's cells at the rail next to its
+origin, turns no instance from orientation N, splits the IHP currents
+equally and judges no current density. No other check of the five levels
+or the rows was run again.

@@ -196,8 +196,8 @@ Cutting the vias into pieces of 2, 0.5, 0.25 and 0.1 um gave 0.456%, 0.419%,
     row_drop: error: .../row_drop_truncated_current/final.def: .../ir/VDD.current.csv:120799: unread line 'M1,50.7420,'
 
 The current file of the working build's ``teq_asap7_r1`` run, fed over the
-pins, was refused as well, because its feed points take 0.980 mA of the
-16.517 mA.
+pins, was refused as well, because its M6 straps hold no node within 0.288
+um of the feed point at (4.401, 25.224).
 
 Not checked
 -----------

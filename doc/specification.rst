@@ -1069,8 +1069,27 @@ on M7 over the whole row and are joined to the instances' M6 straps, and M8
 straps 1.6 um wide at a pitch of 21.6 um carry the row's supply pins across
 them. On IHP the TopMetal2 straps are the row's supply pins. The rails of the
 ring's rows join a supply ring between the rows and the die's edge (M6 and M5
-on ASAP7, Metal5 and Metal4 on IHP), which meets the straps where they
-cross it.
+on ASAP7, TopMetal2 and TopMetal1 on IHP), which meets the straps where
+they cross it.
+
+On IHP the chip's straps run along the rails and end at the ring's west and
+east sides, so the north ring's rails would be fed only at their far ends,
+900 um from the clock buffers in the middle. TopMetal1 straps, 2 um wide at
+a pitch of 36.48 um for each net, therefore cross the rows of the ring and
+join every rail to the ring's TopMetal2 side above them. They keep the
+layer's spacing of 1.64 um from each instance's box, notch included. The
+ring's sides are 2 um wide with 2 um between them and lie 0.5 um from the
+rows, so the ring fits the 7.56 um between the rows and the die's edge and
+its outer side stays clear of the west and east edge pins. The ring's
+TopMetal2 sides are plain wires, not supply pins, so the row's drop is
+counted from the chip's straps alone.
+
+The cells of the north ring draw 0.33 mA at the workload (0.40 mW in
+sign-off's power run of the row), a quarter of it in the two clock buffers.
+Fed from both ends, the ring's TopMetal2 side (13.2 ohm from end to end)
+drops about 0.33 mA × 13.2 ohm / 8 = 0.55 mV under an even load, 0.05% of
+the supply, and no cell is more than 18.24 um along its rail from a strap.
+The measured drop is given in the record of the row's first layouts.
 
 Port delays
 ~~~~~~~~~~~

@@ -39,11 +39,19 @@ set row_strap_pitch 169.155
 set row_strap_vdd 42.29
 set row_strap_vss 126.865
 set row_top_layer TopMetal2
-set row_supply_ring_layers {Metal5 Metal4}
+# The supply ring takes the two top metals within the 7.56 um between the
+# rows and the die's edge. Its outer side stays clear of the west and east
+# edge pins, which would block the via stacks from the rails.
+set row_supply_ring_layers {TopMetal2 TopMetal1}
 set row_supply_ring_width {2.0 2.0}
-set row_supply_ring_spacing 1.0
-set row_supply_ring_offset 1.0
-set row_ring_strap_connect {Metal4 TopMetal2}
+set row_supply_ring_spacing 2.0
+set row_supply_ring_offset 0.5
+set row_ring_strap_connect {}
+# The chip's straps never cross the north ring's rails, so TopMetal1 straps
+# across the ring's rows tie them to the ring's TopMetal2 side.
+set row_ring_strap_layer TopMetal1
+set row_ring_strap_width 2.0
+set row_ring_strap_pitch 36.48
 set macro_strap_layer TopMetal1
 set macro_cut_pitch {}
 set row_rail_cut_pitch {}
@@ -55,6 +63,18 @@ set top_layer TopMetal1
 set antenna_diode sg13g2_antennanp
 
 # the instances' own views
-lappend cell_lefs $macro_lef
+# The instances' pins give their gate area on Metal3, from where the router's
+# antenna check counts it, while sign-off counts it from the pin's own layer
+# up. The flow reads a copy of the LEF that gives the area on every layer,
+# so that repair also mends the Metal2 of the long wires into the notch pins.
+set antenna_lef [file join $::env(RESULTS) teq_ihp_antenna.lef]
+set lef_file [open $macro_lef]
+set lef_text [read $lef_file]
+close $lef_file
+regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER \S+ ;} $lef_text {\1 ;} lef_text
+set lef_file [open $antenna_lef w]
+puts -nonewline $lef_file $lef_text
+close $lef_file
+lappend cell_lefs $antenna_lef
 lappend libs(slow) $macro_libs(slow)
 lappend libs(fast) $macro_libs(fast)

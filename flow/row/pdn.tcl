@@ -30,6 +30,22 @@ if {$row_top_layer ne $row_strap_layer} {
         -offset [expr {$row_top_pitch / 4 - $row_top_width / 2}] -extend_to_core_ring
 }
 
+# straps across the rows of the rings, kept off each instance's box by an
+# obstruction for as long as pdngen runs
+set keep_out {}
+if {[info exists row_ring_strap_layer]} {
+    set layer [$tech findLayer $row_ring_strap_layer]
+    set clearance [$layer getSpacing]
+    foreach name $instances {
+        set box [[$block findInst $name] getBBox]
+        lappend keep_out [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $clearance}] \
+            [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+    add_pdn_stripe -grid row -layer $row_ring_strap_layer -width $row_ring_strap_width \
+        -spacing [expr {$row_ring_strap_pitch / 2 - $row_ring_strap_width}] -pitch $row_ring_strap_pitch \
+        -offset [expr {$row_ring_strap_pitch / 4 - $row_ring_strap_width / 2}] -extend_to_core_ring
+}
+
 set rail_top [lindex $rail_layers end]
 if {[llength $rail_layers] > 1} {
     add_pdn_connect -grid row -layers $rail_layers
@@ -53,3 +69,32 @@ add_pdn_connect -grid instances -layers [list $macro_strap_layer $row_strap_laye
     {*}[expr {[llength $macro_cut_pitch] ? [list -cut_pitch $macro_cut_pitch] : {}}]
 
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
+foreach obstruction $keep_out {
+    odb::dbObstruction_destroy $obstruction
+}
+
+# The supply ring's sides on the pin layer stay plain wires, so the row is
+# fed at the chip's straps alone, as a chip feeds it.
+if {$row_top_layer in $row_supply_ring_layers} {
+    set low [expr {round(($row_strap_axis eq "y" ? $origin_y : $origin_x) * $dbu)}]
+    set high [expr {$low + round(($row_strap_axis eq "y" ? $macro_height : 2 * $macro_width) * $dbu)}]
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                set straps {}
+                foreach box [$pin getBoxes] {
+                    set centre [expr {$row_strap_axis eq "y" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+                    if {$centre > $low && $centre < $high} {
+                        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+                odb::dbBPin_destroy $pin
+                set pin [odb::dbBPin_create $port]
+                foreach strap $straps {
+                    odb::dbBox_create $pin {*}$strap
+                }
+                $pin setPlacementStatus FIRM
+            }
+        }
+    }
+}

@@ -194,6 +194,78 @@ goals: 2,000 and 332 MS/s against 1,990 and 330, latency 6 cycles and update
      - 48.9 um2
      - 4,477.9 um2
 
+IHP static drop and antennas
+----------------------------
+
+*Static drop.* The drop map of the whole run showed the north ring falling
+evenly from both ends to the clock buffers in the middle (7.1 mV within
+100 um of the west end, 24.8 mV at the middle on VDD), with every other
+part of the row under 1.3 mV. The supply ring's Metal5 side, 2 um wide and fed only
+where its Metal4 sides meet the top chip straps, carried the north ring's
+0.33 mA over 900 um each way. The ring is now on TopMetal2 and TopMetal1 in
+the same 7.56 um, and TopMetal1 straps at 36.48 um cross the ring's rows and
+tie every rail to the ring's TopMetal2 side. The straps are built with an
+obstruction over each instance's box, so none lies over an instance or its
+notch. The ring's TopMetal2 sides are kept out of the supply pins, so
+sign-off still feeds the row at the chip's straps alone. Ring and die are
+unchanged.
+
+*Antennas.* The instances' LEF gives each pin's gate area on Metal3. The
+router's antenna check counts it from Metal3 up, and sign-off's from the
+pin's own layer, so the router saw nothing wrong with the Metal2 runs of up
+to 282 um into the notch pins. The flow now reads a copy of the LEF with the
+gate area on every layer, and the repair lifts those runs to Metal4 with
+jumpers (74 on 78 nets in the first round). The flow's own check still
+lists the five seam nets, whose ratio comes from the two instances' pin
+areas alone, and sign-off finds no fault.
+
+Rows in the notches were tried first and given up. The grid draws no rails
+inside an instance's box, the legalizer put no buffer into the notch rows,
+the placement check fails a buffer in the notch on its padding rule, and
+sign-off's macros check counted 8,095 overlaps of the notches' fill cells
+with the instances' boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before (whole run at d02bc8e)
+     - after (in parts, layout of 51bd86d)
+   * - static drop, VDD
+     - 2.065% (24.8 mV)
+     - 0.134% (1.60 mV)
+   * - static drop, VSS
+     - 1.702% (20.4 mV)
+     - 0.120% (1.44 mV)
+   * - nets over the antenna ratio
+     - 7 (up to 297 on Metal2)
+     - 0
+   * - setup / hold slack, every corner
+     - +0.773 / +0.211 ns
+     - +0.762 / +0.214 ns
+   * - power at the typical corner
+     - 113.96 mW
+     - 114.03 mW
+
+Both worst drops are still at the clock root buffer. The run in parts
+(``--only power,ir,antenna,grid,routing,drc,lvs,slack,placement,macros``, then
+``electrical,clocks,parasitics,corners,lock``) passed every check but
+parasitics, which keeps its seam-net row. ``make pair-seam KIT=ihp`` passed.
+Rebuilding the ASAP7 row gave a floorplan database equal byte for byte to
+the one before, so its later stages were not redone.
+
+The kit's antenna deck in its stricter copy (``signoff help closing``),
+which counts no diode and no driver joined only from above, ran once on the
+final GDS (23 minutes). It marks no gate on the row's wires or at the notch
+pins. It marks three gates of ``u_east`` by its west edge, 651 to 748 um up,
+where the seam nets enter: their cumulative Metal4 ratios are 328.9, 263.8
+and 200.1 against 200, where this copy of the deck lets up to 220 stand.
+The seam nets have no wire of the row, so this Metal4 is the instances' own.
+It stays open for the instance level, as the flow's own check of the seam
+nets already showed.
+The function checks, the DRC windows on the seam and a whole sign-off of the
+row were not run.
+
 CI
 --
 

@@ -98,16 +98,16 @@ teq_pair_asap7,wire_length_um,18853.9
 teq_pair_ihp,bench_latency_cycles,6
 teq_pair_ihp,bench_output_msps,332
 teq_pair_ihp,bench_update_cycles,10
-teq_pair_ihp,cell_area_um2,4477.94
+teq_pair_ihp,cell_area_um2,4461.61
 teq_pair_ihp,core_area_um2,2.49383e+06
 teq_pair_ihp,die_area_um2,2.5426e+06
 teq_pair_ihp,excepted_endpoints,4
 teq_pair_ihp,exceptions,6
-teq_pair_ihp,hold_slack_ns,0.211329
+teq_pair_ihp,hold_slack_ns,0.213596
 teq_pair_ihp,max_delays_ns,6.024
 teq_pair_ihp,period_ns,6.024
-teq_pair_ihp,power_mw,113.964
-teq_pair_ihp,setup_slack_ns,0.772564
+teq_pair_ihp,power_mw,114.031
+teq_pair_ihp,setup_slack_ns,0.76172
 teq_pair_ihp,synth_cells,0
 teq_pair_ihp,timed_endpoints,722
-teq_pair_ihp,wire_length_um,75569.2
+teq_pair_ihp,wire_length_um,74431.1

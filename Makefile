@@ -387,11 +387,48 @@ drc-windows: $(foreach draw,$(DRC_DRAWS),$(DRC_PREFIX)_$(draw)/report.json) runs
 	$(PYTHON_KLAYOUT) runs/drc_windows.py --title "DRC windows of $(DRC_LEVEL)" --out $(DRC_RECORD) \
 		$(foreach draw,$(DRC_DRAWS),$(draw)=$(DRC_PREFIX)_$(draw))
 
-drc-windows-cases: $(DRC_PREFIX)_default/report.json runs/drc_windows.py $(wildcard tests/cases/drc_windows_*.py)
-	@for case in tests/cases/drc_windows_*.py; do \
+DRC_CASES := $(filter-out tests/cases/drc_windows_seam_%,$(wildcard tests/cases/drc_windows_*.py))
+drc-windows-cases: $(DRC_PREFIX)_default/report.json runs/drc_windows.py $(DRC_CASES)
+	@for case in $(DRC_CASES); do \
 		dir=$(DRC_CASE_DIR)/$$(basename $$case .py); mkdir -p $$dir; \
 		python3 $$case $(DRC_PREFIX)_default $$dir/draw || exit 1; \
 		$(PYTHON_KLAYOUT) runs/drc_windows.py --title case --out $$dir/record.rst default=$(DRC_PREFIX)_default \
 			bad=$$dir/draw > $$dir/result.txt 2>&1; \
 		bash tests/reject.sh $$case $$? $$dir/result.txt '^drc_windows: (error|FAIL)' || exit 1; \
+	done
+
+# DRC windows of the ASAP7 row. Each draw runs on one core, so make -j5
+# pair-drc-windows runs five side by side. The draw favours squares with the
+# row's own signal wires, and the seam between the instances has none, so the
+# list of seeds runs on until every window on the seam was reached.
+PAIR_DRC_PREFIX := $(BUILD)/drc/pair
+PAIR_DRC_DRAWS := default $(addprefix seed,1 2 7 9)
+PAIR_DRC_LAYOUT := $(BUILD)/pair_asap7/layout
+PAIR_DRC_SEAM := $(PAIR_DRC_LAYOUT)/final.def views/r1/teq_asap7.lef
+PAIR_DRC_ARGS := --gds $(PAIR_DRC_LAYOUT)/final.gds --seam $(PAIR_DRC_SEAM)
+PAIR_DRC_CASE_DIR := $(BUILD)/drc/cases_pair
+.PHONY: pair-drc-windows pair-drc-windows-cases
+
+$(PAIR_DRC_PREFIX)_%/report.json: $(PAIR_DRC_LAYOUT)/final.gds
+	@mkdir -p $(dir $(@D))
+	signoff run signoff/teq_pair_asap7.toml -j 1 --only drc $(if $(filter default,$*),,--seed $(*:seed%=%)) --out $(@D) \
+		> $(@D).log 2>&1; test -s $@ || { tail -5 $(@D).log; exit 1; }
+
+pair-drc-windows: $(foreach draw,$(PAIR_DRC_DRAWS),$(PAIR_DRC_PREFIX)_$(draw)/report.json) runs/drc_windows.py
+	$(PYTHON_KLAYOUT) runs/drc_windows.py --title "DRC windows of teq_pair_asap7" --command "make pair-drc-windows" \
+		--out runs/drc_windows_pair.rst $(PAIR_DRC_ARGS) $(foreach draw,$(PAIR_DRC_DRAWS),$(draw)=$(PAIR_DRC_PREFIX)_$(draw))
+
+# Each bad draw is recorded beside the default one. The seam's coverage alone
+# fails that pair of draws too, so a case must end in an error or in markers.
+pair-drc-windows-cases: $(PAIR_DRC_PREFIX)_default/report.json runs/drc_windows.py $(wildcard tests/cases/drc_windows_*.py)
+	@mkdir -p $(PAIR_DRC_CASE_DIR)
+	@$(PYTHON_KLAYOUT) runs/drc_windows.py --title case --out $(PAIR_DRC_CASE_DIR)/record.rst $(PAIR_DRC_ARGS) \
+		default=$(PAIR_DRC_PREFIX)_default > $(PAIR_DRC_CASE_DIR)/result.txt 2>&1; \
+		if grep -q '^drc_windows: error' $(PAIR_DRC_CASE_DIR)/result.txt; then cat $(PAIR_DRC_CASE_DIR)/result.txt; exit 1; fi
+	@for case in tests/cases/drc_windows_*.py; do \
+		dir=$(PAIR_DRC_CASE_DIR)/$$(basename $$case .py); mkdir -p $$dir; \
+		$(PYTHON_KLAYOUT) $$case $(PAIR_DRC_PREFIX)_default $$dir/draw $(PAIR_DRC_ARGS) || exit 1; \
+		$(PYTHON_KLAYOUT) runs/drc_windows.py --title case --out $$dir/record.rst $(PAIR_DRC_ARGS) \
+			default=$(PAIR_DRC_PREFIX)_default bad=$$dir/draw > $$dir/result.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir/result.txt '^drc_windows: (error|FAIL, markers)' || exit 1; \
 	done

@@ -399,10 +399,15 @@ drc-windows-cases: $(DRC_PREFIX)_default/report.json runs/drc_windows.py $(DRC_C
 
 # DRC windows of the ASAP7 row. Each draw runs on one core, so make -j5
 # pair-drc-windows runs five side by side. The draw favours squares with the
-# row's own signal wires, and the seam between the instances has none, so the
-# list of seeds runs on until every window on the seam was reached.
+# row's own signal wires, and the seam between the instances has none, so
+# seeds were tried until every window on the seam was reached. A draw writes
+# its window files a few minutes after it starts, long before the deck ends,
+# so a seed that reached no new seam window was stopped there.
 PAIR_DRC_PREFIX := $(BUILD)/drc/pair
-PAIR_DRC_DRAWS := default $(addprefix seed,1 2 7 9)
+PAIR_DRC_DRAWS := default $(addprefix seed,1 2 7 9 11 12 20 23 29)
+PAIR_DRC_NOTE := Seeds 1 to 31 were started. Only the draws listed ran to the end, each of which \
+	reached a window on the seam that no draw before it had. The others were stopped once sign-off \
+	had cut their windows, or earlier, and are not recorded.
 PAIR_DRC_LAYOUT := $(BUILD)/pair_asap7/layout
 PAIR_DRC_SEAM := $(PAIR_DRC_LAYOUT)/final.def views/r1/teq_asap7.lef
 PAIR_DRC_ARGS := --gds $(PAIR_DRC_LAYOUT)/final.gds --seam $(PAIR_DRC_SEAM)
@@ -416,7 +421,8 @@ $(PAIR_DRC_PREFIX)_%/report.json: $(PAIR_DRC_LAYOUT)/final.gds
 
 pair-drc-windows: $(foreach draw,$(PAIR_DRC_DRAWS),$(PAIR_DRC_PREFIX)_$(draw)/report.json) runs/drc_windows.py
 	$(PYTHON_KLAYOUT) runs/drc_windows.py --title "DRC windows of teq_pair_asap7" --command "make pair-drc-windows" \
-		--out runs/drc_windows_pair.rst $(PAIR_DRC_ARGS) $(foreach draw,$(PAIR_DRC_DRAWS),$(draw)=$(PAIR_DRC_PREFIX)_$(draw))
+		--note "$(strip $(PAIR_DRC_NOTE))" --out runs/drc_windows_pair.rst $(PAIR_DRC_ARGS) \
+		$(foreach draw,$(PAIR_DRC_DRAWS),$(draw)=$(PAIR_DRC_PREFIX)_$(draw))
 
 # Each bad draw is recorded beside the default one. The seam's coverage alone
 # fails that pair of draws too, so a case must end in an error or in markers.

@@ -22,7 +22,7 @@ shared edge of u_west and u_east, which the row's DEF places, with the draws
 that reached each. A seam window with layout that no draw reached fails the
 record, which is still written.
 
-    drc_windows.py --title TITLE --out FILE [--command TEXT] [--gds GDS] [--seam DEF LEF]
+    drc_windows.py --title TITLE --out FILE [--command TEXT] [--note TEXT] [--gds GDS] [--seam DEF LEF]
                    LABEL=DIR [LABEL=DIR ...]
 
 Needs the klayout Python module ($PYTHON_EXE on this machine).
@@ -358,7 +358,7 @@ def seam_lines(seam, def_path, draws, grid, placed):
     return lines, unreached
 
 
-def write_record(title, draws, grid, placed, out, seam_section=(), command=None):
+def write_record(title, draws, grid, placed, out, seam_section=(), command=None, note=None):
     total = grid.columns * grid.rows
     reached = {index: [] for index in range(total)}
     for draw in draws:
@@ -380,6 +380,10 @@ def write_record(title, draws, grid, placed, out, seam_section=(), command=None)
         "row by row. Each window was placed on the square whose local-interconnect shapes it holds.",
         f"{len(with_layout)} windows hold layout; the others lie wholly in the notch.",
         "",
+    ]
+    if note:
+        lines += [note, ""]
+    lines += [
         ".. list-table::",
         "   :header-rows: 1",
         "",
@@ -437,6 +441,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--gds", help="the layout drawn, where a report names several GDS files")
     parser.add_argument("--command", help="the command that writes the record, named in its first line")
+    parser.add_argument("--note", help="a paragraph on how the draws were chosen")
     parser.add_argument("--seam", nargs=2, metavar=("DEF", "LEF"), help="the row's DEF and its instances' LEF")
     parser.add_argument("draws", nargs="+", metavar="LABEL=DIR")
     args = parser.parse_args()
@@ -470,7 +475,7 @@ def main():
             seam_section, unreached = seam_lines(seam, def_path, draws, grid, placed)
         if os.path.exists(args.out):
             os.remove(args.out)
-        never = write_record(args.title, draws, grid, placed, args.out, seam_section, args.command)
+        never = write_record(args.title, draws, grid, placed, args.out, seam_section, args.command, args.note)
     except (RecordError, OSError, ValueError, KeyError) as error:
         print(f"drc_windows: error: {error}")
         return 1

@@ -1065,12 +1065,18 @@ Power grid of the row
 The row's straps are the chip's straps of the section The chip's straps, at
 the same pitch and offsets from the west instance's origin, so the east
 instance, one width further, sees them at the same places. On ASAP7 they run
-on M7 over the whole row and are joined to the instances' M6 straps, and M8
-straps 1.6 um wide at a pitch of 21.6 um carry the row's supply pins across
-them. On IHP the TopMetal2 straps are the row's supply pins. The rails of the
-ring's rows join a supply ring between the rows and the die's edge (M6 and M5
-on ASAP7, TopMetal2 and TopMetal1 on IHP), which meets the straps where
-they cross it.
+on M7 over the whole row and are joined to the instances' M6 straps. M8
+straps 1.6 um wide carry the row's supply pins across them, in pairs of VDD
+and VSS 1.0 um apart at a pitch of 21.84 um. The first pair lies over the
+south ring and the last over the north ring, so no M7 strap ends more than
+3 um beyond the last M8 strap of its net. On IHP the TopMetal2 straps are
+the row's supply pins. The rails of the ring's rows join a supply ring
+between the rows and the die's edge (M6 and M5 on ASAP7, TopMetal2 and
+TopMetal1 on IHP), which meets the straps where they cross it. On ASAP7 the
+rails are also joined by pairs of M5 straps 0.312 um wide, every 8.802 um and
+midway between the chip's straps, which run from the supply ring to the
+instances' edges and meet the M8 straps over the ring. They stay out of the
+notches.
 
 On IHP the chip's straps run along the rails and end at the ring's west and
 east sides, so the north ring's rails would be fed only at their far ends,

@@ -41,12 +41,25 @@ set row_strap_vdd 4.401
 set row_strap_vss 13.203
 set row_top_layer M8
 set row_top_width 1.6
-set row_top_pitch 21.6
+# The M8 straps stand in pairs at the least spacing of wide M8, the first
+# over the south ring and the last over the north ring, so the ring's rails
+# are fed from straight above. At an even spacing VDD's lowest strap lay
+# 15 um above the ring.
+set row_top_pitch 21.84
+set row_top_spacing 1.0
+set row_top_offset 0.8
+set row_top_starts_with POWER
 set row_supply_ring_layers {M6 M5}
 set row_supply_ring_width {0.288 0.312}
 set row_supply_ring_spacing 0.384
 set row_supply_ring_offset 0.192
 set row_ring_strap_connect {}
+# M5 pairs midway between the chip's straps feed the ring's 18 nm rails,
+# along which the port buffers below each notch drew 3 mV from the nearest
+# M7 strap. The instances' obstructions cut them.
+set row_ring_strap {M5 0.312 8.802 0.688 8.302}
+# their stacks to M8 keep each M6 pad within 0.64 um and the V6 cuts 45 nm apart
+set row_ring_strap_via {-cut_pitch {0.078 0.078} -max_rows 6}
 set macro_strap_layer M6
 set macro_cut_pitch {0.34 0.08}
 # the stacks from the rails to M7 keep their V6 cuts 45 nm apart

@@ -25,9 +25,26 @@ add_pdn_stripe -grid row -layer $row_strap_layer -width $row_strap_width \
     -spacing [expr {$row_strap_vss - $row_strap_vdd - $row_strap_width}] \
     -pitch $row_strap_pitch -offset $row_strap_offset -starts_with POWER -extend_to_core_ring
 if {$row_top_layer ne $row_strap_layer} {
+    if {![info exists row_top_spacing]} {
+        set row_top_spacing [expr {$row_top_pitch / 2 - $row_top_width}]
+    }
+    if {![info exists row_top_offset]} {
+        set row_top_offset [expr {$row_top_pitch / 4 - $row_top_width / 2}]
+    }
     add_pdn_stripe -grid row -layer $row_top_layer -width $row_top_width \
-        -spacing [expr {$row_top_pitch / 2 - $row_top_width}] -pitch $row_top_pitch \
-        -offset [expr {$row_top_pitch / 4 - $row_top_width / 2}] -extend_to_core_ring
+        -spacing $row_top_spacing -pitch $row_top_pitch -offset $row_top_offset \
+        {*}[expr {[info exists row_top_starts_with] ? [list -starts_with $row_top_starts_with] : {}}] \
+        -extend_to_core_ring
+}
+
+# straps of the ring alone, which the instances' obstructions cut
+if {[info exists row_ring_strap]} {
+    lassign $row_ring_strap ring_strap_layer ring_strap_width ring_strap_pitch ring_strap_spacing ring_strap_vdd
+    add_pdn_stripe -grid row -layer $ring_strap_layer -width $ring_strap_width \
+        -spacing $ring_strap_spacing -pitch $ring_strap_pitch -starts_with POWER -extend_to_core_ring \
+        -offset [expr {fmod($origin_x + $ring_strap_vdd - [$core xMin] / double($dbu), $ring_strap_pitch)}]
+    add_pdn_connect -grid row -layers [list $ring_strap_layer $row_top_layer] \
+        {*}[expr {[info exists row_ring_strap_via] ? $row_ring_strap_via : {}}]
 }
 
 # straps across the rows of the rings, kept off each instance's box by an
@@ -68,8 +85,25 @@ define_pdn_grid -name instances -macro -instances $instances -grid_over_boundary
 add_pdn_connect -grid instances -layers [list $macro_strap_layer $row_strap_layer] \
     {*}[expr {[llength $macro_cut_pitch] ? [list -cut_pitch $macro_cut_pitch] : {}}]
 
+# The notches hold only the notch pins' wires, but nothing obstructs them in
+# the instances' views, so they are blocked on the ring straps' layer while
+# the grid is made.
+set notch_blocks {}
+if {[info exists row_ring_strap]} {
+    set ring_strap_tech_layer [[ord::get_db_tech] findLayer $ring_strap_layer]
+    foreach name $instances {
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        lappend notch_blocks [odb::dbObstruction_create [ord::get_db_block] $ring_strap_tech_layer \
+            [$box xMin] [$box yMin] [expr {[$box xMin] + round($notch_width * $dbu)}] \
+            [expr {[$box yMin] + round($notch_height * $dbu)}]]
+    }
+}
+
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
 foreach obstruction $keep_out {
+    odb::dbObstruction_destroy $obstruction
+}
+foreach obstruction $notch_blocks {
     odb::dbObstruction_destroy $obstruction
 }
 

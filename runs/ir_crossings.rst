@@ -199,6 +199,125 @@ The current file of the working build's ``teq_asap7_r1`` run, fed over the
 pins, was refused as well, because its M6 straps hold no node within 0.288
 um of the feed point at (4.401, 25.224).
 
+The ASAP7 row's own cells
+-------------------------
+
+The run above left the ASAP7 row's own cells above their 0.5%, at 0.735%
+(VDD) and 0.564% (VSS) in the south ring. Two causes added up there. VDD's
+lowest M8 strap lay at y = 16.75 um, 15 um above the ring's rows, so the
+ring's rails drew VDD down the M7 straps that also feed each instance's
+lowest crossings. The rails themselves are 18 nm M1 and M2 and meet their
+net's M7 straps only every 17.6 um, while the port buffers of the notch pins
+crowd the rows below each notch. In the script's network the VSS stack at
+x = 69.039 um stood at 0.73 mV and ``load_slew388``, 5.75 um further along
+the rail at y = 1.89 um, at 3.92 mV.
+
+The row's grid was changed outside the instances in two steps
+(specification, Power grid of the row):
+
+* The M8 straps stand in pairs of VDD and VSS 1.0 um apart, the least
+  spacing of wide M8, at a pitch of 21.84 um. The first pair spans
+  y = 1.35 to 5.55 um over the south ring, and the last 110.55 to
+  114.75 um over the north ring, so each rail has six pin shapes.
+* Pairs of M5 straps 0.312 um wide, every 8.802 um and midway between the
+  chip's straps, join the rails to the supply ring and, through stacked
+  vias, to the M8 straps above the ring. The instances' obstructions cut
+  them at the ring's edge. The views leave the notches open, so the notches
+  are blocked on M5 while the grid is made.
+
+The M8 pairs alone brought VDD to 0.420%, but VSS stayed at 0.559% along
+the rail. With the M5 straps the row's cells of both rails are below 0.2%,
+and the worst of them now lie in the north ring. The crossings gain little,
+because the worst of them lie midway between two M8 straps of their net.
+
+The first stacks from the M5 straps to M8 spanned the whole 1.6 um of the
+M8 strap, and sign-off's DRC found 48 M6 pads above M6's greatest width of
+0.64 um (M6.W.2) and 8040 V6 cuts closer than 45 nm (V6.S.1-2-3). These
+stacks now hold at most six rows of cuts at a pitch of 78 nm. Apart from the
+chip's M7 straps, their vias to the instances' M6 straps and the M7 to M8
+vias, no shape of VDD or VSS in the final DEF lies inside an instance's
+outline or a notch, as before.
+
+Runs
+~~~~
+
+``make pair-layout KIT=asap7 PAIR_THREADS=2`` made the row at e2bfcc3
+(final DEF SHA-256 aad86718…). The router ended with no violations, and the
+worst setup slack after the finish stage is +49.1 ps (+58.3 ps before).
+
+* ``signoff run signoff/teq_pair_asap7.toml --only
+  grid,routing,drc,lvs,slack,macros,placement,power,ir --out
+  build/signoff/rowasap7_2 -j 2`` ended in SIGNOFF PARTIAL. Every check
+  passed but ir, which stays open on its pending item. The row takes
+  23.446 mW. The same run on the first stacks (``rowasap7_1``) failed
+  only in drc.
+* ``make pair-drop KIT=asap7 PAIR_DROP_LEVEL=build/so_ir_teq_asap7_r1
+  PAIR_DROP_ROW=build/signoff/rowasap7_2`` read the instance level's run
+  fed at the crossings and the power table of that sign-off run, and
+  ``make pair-drop-cases`` with the same folders rejected its three bad
+  inputs again. Each earlier layout was read with the power table of its
+  own cells.
+
+::
+
+    row_drop: VDD: worst crossing 0.403% (2.818 mV) at the VDD crossing of u_west at (42.633, 78.144)
+    row_drop: VDD: worst cell of the row 0.113% (0.788 mV) at the row's cell load_slew522
+    row_drop: VSS: worst crossing 0.404% (2.826 mV) at the VSS crossing of u_west at (33.831, 18.360)
+    row_drop: VSS: worst cell of the row 0.163% (1.139 mV) at the row's cell output306
+    row_drop: PASS: VDD 0.403%, VDD 0.113%, VSS 0.404%, VSS 0.163% at the worst crossing and cell of the row, within 0.5%
+
+::
+
+    OPEN  ir           0 of 2 items passed, 359 s
+            fail drop/VDD: 0.886 % (at most 0.5), 6.2 mV at u_east (110.451, 56.544)
+            fail drop/VSS: 0.92714 % (at most 0.5), 6.49 mV at u_east (110.451, 56.16)
+
+.. list-table:: The ASAP7 row's static drop per rail, VDD / VSS
+   :header-rows: 1
+
+   * - Layout
+     - Own check, worst crossing
+     - Own check, worst cell of the row
+     - Sign-off, one point per instance
+     - Sign-off, worst cell of the row
+   * - Before (74f19454…)
+     - 0.419% / 0.409%
+     - 0.735% / 0.564%
+     - 0.906% / 0.910%
+     - 0.748% / 0.497%
+   * - M8 pairs alone
+     - 0.403% / 0.404%
+     - 0.420% / 0.559%
+     - not run
+     - not run
+   * - M8 pairs and M5 straps, first stacks (``rowasap7_1``)
+     - 0.403% / 0.404%
+     - 0.102% / 0.163%
+     - 0.886% / 0.927%
+     - 0.089% / 0.138%
+   * - M8 pairs and M5 straps (``rowasap7_2``, aad86718…)
+     - 0.403% / 0.404%
+     - 0.113% / 0.163%
+     - 0.886% / 0.927%
+     - 0.097% / 0.122%
+
+Sign-off's worst row cell is read from its voltage files (``ir/VDD.voltage.csv``
+and ``ir/VSS.voltage.csv``), outside the two instances. Its figures before
+are those of the row's last sign-off, on the layout e49b88fd…, whose worst
+row cells lay in the south ring (``load_slew573`` and ``max_length368``).
+They now lie in the north ring (``load_slew535`` at (33.966, 115.02) and
+``output309`` at (43.767, 114.75)), beside the own check's worst
+(``load_slew522`` and ``output306``). Sign-off's figure with each instance
+drawn at one point stays above 0.5%, so its item stays open.
+
+Sign-off's DRC runs on 36 of the die's 180 windows. A second run on
+other windows (``signoff run signoff/teq_pair_asap7.toml --only drc --seed 2
+--out build/signoff/rowasap7_drc2 -j 2``) passed as well, so 72 windows at
+most were judged. The intermediate layouts were not kept. The IHP row's
+floorplan was made again with the changed grid script, and its VDD and VSS
+shapes and vias equal those of the working build, but the IHP row was not
+laid out again. No other check of the ASAP7 row was run again.
+
 Not checked
 -----------
 

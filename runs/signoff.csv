@@ -82,19 +82,19 @@ teq_ihp_r1,wire_length_um,2.18532e+06
 teq_pair_asap7,bench_latency_cycles,6
 teq_pair_asap7,bench_output_msps,2000
 teq_pair_asap7,bench_update_cycles,10
-teq_pair_asap7,cell_area_um2,56.41
+teq_pair_asap7,cell_area_um2,56.8912
 teq_pair_asap7,core_area_um2,16427.9
 teq_pair_asap7,die_area_um2,17132.1
 teq_pair_asap7,excepted_endpoints,4
 teq_pair_asap7,exceptions,6
-teq_pair_asap7,hold_slack_ns,0.050199
+teq_pair_asap7,hold_slack_ns,0.048512
 teq_pair_asap7,max_delays_ns,1
 teq_pair_asap7,period_ns,1
-teq_pair_asap7,power_mw,23.4457
-teq_pair_asap7,setup_slack_ns,0.06659
+teq_pair_asap7,power_mw,23.4462
+teq_pair_asap7,setup_slack_ns,0.061043
 teq_pair_asap7,synth_cells,0
 teq_pair_asap7,timed_endpoints,722
-teq_pair_asap7,wire_length_um,18853.9
+teq_pair_asap7,wire_length_um,18858.8
 teq_pair_ihp,bench_latency_cycles,6
 teq_pair_ihp,bench_output_msps,332
 teq_pair_ihp,bench_update_cycles,10

@@ -405,9 +405,10 @@ drc-windows-cases: $(DRC_PREFIX)_default/report.json runs/drc_windows.py $(DRC_C
 # so a seed that reached no new seam window was stopped there.
 PAIR_DRC_PREFIX := $(BUILD)/drc/pair
 PAIR_DRC_DRAWS := default $(addprefix seed,1 2 7 9 11 12 20 23 29)
-PAIR_DRC_NOTE := Seeds 1 to 31 were started. Only the draws listed ran to the end, each of which \
-	reached a window on the seam that no draw before it had. The others were stopped once sign-off \
-	had cut their windows, or earlier, and are not recorded.
+PAIR_DRC_NOTE := The seeds were chosen on an earlier layout of the row, before its ring got M8 pairs \
+	and M5 straps: of seeds 1 to 31 started there, each listed draw reached a window on the seam that \
+	no draw before it had, and the others were stopped once sign-off had cut their windows. The same \
+	ten draws were then run to the end on this layout.
 PAIR_DRC_LAYOUT := $(BUILD)/pair_asap7/layout
 PAIR_DRC_SEAM := $(PAIR_DRC_LAYOUT)/final.def views/r1/teq_asap7.lef
 PAIR_DRC_ARGS := --gds $(PAIR_DRC_LAYOUT)/final.gds --seam $(PAIR_DRC_SEAM)

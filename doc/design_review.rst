@@ -254,11 +254,13 @@ run has been made.
        (``-reference_pin``) plus the instance's own arrival at the register
        its budget counts from, at each corner (specification, Row of two
        abutted instances).
-     - the row's sign-off timing in both modes, passed on both rows with
-       hold at least +120.2 ps and +0.650 ns (runs record Row of two
-       instances, first layouts); the flat run of the routed row
-       against the instances' budgets, passed on both kits in both modes
-       (runs record Flat timing of the routed row)
+     - the row's sign-off timing in both modes with the instances' views
+       of both modes, passed on both rows in whole working-build sign-offs
+       at e04f8f5 (ASAP7, setup +66.6 ps, hold +50.2 ps) and 2d1cf21 (IHP,
+       +0.762 ns, +0.214 ns); the flat run of the routed row against the
+       instances' budgets, passed on both kits in both modes on the rows
+       built from the views of release 1.3 (runs record Flat timing of the
+       routed row)
    * - W2
      - The release run would fail the record check on the rows, which have no
        rows in the runs table.
@@ -266,8 +268,9 @@ run has been made.
      - The rows' figures are recorded from a whole working-build sign-off
        with ``--record`` before the release commit.
      - the rows' figures are in the runs table from whole working-build
-       sign-offs (runs record Row of two instances, first layouts), which
-       did not pass; the release run is not yet made
+       sign-offs with ``--record`` (ASAP7 at e04f8f5, IHP at 2d1cf21), each
+       open only on its tool rows; the release run of 1.4 at 111abb3 reads
+       the rows' record check (runs record Release 1.4)
    * - W3
      - The views are written with ``scan_mode`` and ``scan_en`` held at 0, so
        they carry no arc of the scan ports and no shift-mode arc of
@@ -275,7 +278,9 @@ run has been made.
      - serious
      - Views that also carry the shift mode's arcs, held to the macro within
        5% in each mode.
-     - the views check in both modes and the row's shift-mode timing; the
+     - the views check in both modes on all five levels (runs record
+       Hand-off views held to the macro); the row's shift-mode timing with
+       the new views passed on both rows (36 of 36 slack items each); the
        row's first timing run with the release-1.3 views shows the fault
        (``rst_n`` at both instances unconstrained)
    * - W4
@@ -285,8 +290,11 @@ run has been made.
      - serious
      - Time one draw, run draws side by side, and draw until every seam
        window is reached.
-     - not yet run; one draw of sign-off's own on the ASAP7 row took 350 s
-       and passed on its 36 windows
+     - ten draws on the ASAP7 row reached all 12 windows on the seam, each
+       passed with no marker judged (``make pair-drc-windows``, runs record
+       DRC windows of teq_pair_asap7); the default draw, which the release
+       run makes, reaches only the two at the die's edges. One draw took
+       43 minutes on one core on a loaded machine
    * - W5
      - Each instance level was fed along the whole length of its top straps,
        while in a row they are fed only where the chip's straps cross them,
@@ -295,5 +303,11 @@ run has been made.
      - The specification fixes the chip's straps over the instance (The
        chip's straps), and each instance level is fed at those crossings.
      - every instance level's drop fed at the crossings (runs record Static
-       drop from the chip's strap crossings); the row's own drop is not yet
-       run
+       drop from the chip's strap crossings), and the release run of 1.4
+       signs off each level with it; the row's own drop from its supply
+       pins to the crossings and its own cells, by sign-off on the IHP row
+       (0.134% / 0.120%) and by the project's own check on the ASAP7 row
+       (``make pair-drop``, 0.403% / 0.404% at the crossings, 0.113% /
+       0.163% at the row's cells), where sign-off draws each instance's
+       current at one point (0.886% / 0.927%, a tool item in the pending
+       list)

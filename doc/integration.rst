@@ -417,6 +417,19 @@ straps, as sign-off measured them on the layouts of release 1.3 (runs record
 Static drop at the chip's strap crossings). The speed grade's figures are
 given under Speed grade 1.2 GHz package.
 
+The rows of two instances show what a chip's grid needs for its 0.5%. On
+ASAP7, M8 pin straps in VDD and VSS pairs every 21.84 um over the chip's M7
+straps, with one pair over each ring of cells beside the instances, kept the
+drop down to the worst crossing at 0.404% and to the row's own cells at
+0.163%, by the project's own solve of the row's grid with each instance's
+current drawn at its crossings (``make pair-drop``). On IHP the chip's
+TopMetal2 straps run along the rows of cells beside the instances, so those
+rows need straps of their own across them: with TopMetal1 straps every
+36.48 um joining the ring's rails to a TopMetal2 side, sign-off read 0.134%.
+Without them the rails were fed only from the row's far ends and dropped
+2.07% (runs records Static drop at the chip's strap crossings and Row of two
+instances, first layouts).
+
 Fill and density
 ----------------
 

@@ -493,3 +493,47 @@ standard-cell area without fill.
      -
      -
      - handoff_views
+   * - rows' own static drop, first own check
+     - ASAP7 row
+     - 6b7b7c7
+     - make pair-drop: 0.419% / 0.409% at the crossings passed, 0.735% / 0.564% at the row's cells in the south ring failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_crossings
+   * - rows' grids mended, whole working-build sign-offs
+     - both, rows
+     - 2d1cf21 (IHP), 860ec38 (ASAP7)
+     - SIGNOFF OPEN, 29 and 27 passed, open only on tool items; IHP static drop 0.134%, antenna clean; ASAP7 own drop 0.404% / 0.163%
+     - +61.0 ps / +0.762 ns
+     - 0
+     - +48.5 ps / +0.214 ns
+     -
+     - 0
+     - 56.9 / 4,461.6 (row's own cells)
+     - row_first, ir_crossings
+   * - DRC draws on the ASAP7 row's seam
+     - ASAP7 row
+     - 1625634
+     - ten draws reached all 12 seam windows, no marker judged
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc_windows_pair
+   * - release 1.4
+     - both, seven levels
+     - 111abb3
+     - SIGNOFF PASS with the release bars on the five macro levels and every own check; both rows FAIL on their tool items, the IHP row of the release commit also on its drop and antennas, mended after it
+     - +45.1 ps (ASAP7), +0.485 ns (IHP), +30.6 ps (grade)
+     - 0
+     - +10.2 ps / +0.074 ns, +7.8 ps (grade)
+     -
+     - 0
+     - as release 1.3
+     - release_1_4

@@ -151,8 +151,10 @@ instances' own). The row's own drop missed its 0.5% on both:
   ring. The chip's TopMetal2 straps run parallel to the ring's rails and
   never cross them, so the north ring's rails are fed only at the supply
   ring's far sides. A TopMetal1 strap set across the ring's rows was tried
-  and ran over the instances too, so it was left out. Open, in the pending
-  list.
+  and ran over the instances too, so it was left out. Both misses were
+  mended later: the IHP ring's straps kept off the instances' boxes (IHP
+  row's static drop and antennas, below) and the ASAP7 ring's M8 pairs and
+  M5 straps (runs record Static drop at the chip's strap crossings).
 
 Whole sign-off of both rows
 ---------------------------

@@ -34,7 +34,10 @@ routed rows for revision 1), the clock targets, the closure record's bad
 input, the equivalence of the final netlists of revision 1 and of the grade
 with a synthesis of the patched RTL, the LEF comparison of the grade with
 its bad inputs, and the crossings files against each layout. The run ended
-with the runs table's bad input, rejected as it must be. It started at
+with the runs table's bad input, rejected as it must be. ``make record-figures``
+renewed ``runs/signoff.csv`` from the five macro levels' reports in the
+release checkout and left it unchanged. The rows' entries stay those of the
+whole sign-offs of their final layouts. It started at
 21:39 and ended at 01:04 (UTC), 3 hours 25 minutes, while other work shared the
 machine.
 

@@ -537,3 +537,14 @@ standard-cell area without fill.
      - 0
      - as release 1.3
      - release_1_4
+   * - CI on a clean clone with an empty home folder, idle machine
+     - both, five function runs and five placements
+     - 158a494
+     - make ci passed in 895 s (1,428 s at 860ec38 beside the release run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4

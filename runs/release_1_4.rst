@@ -97,6 +97,14 @@ static drop, now fed at the crossings, and the views.
      - 0.58% / 0.70%
      - 45% / 45% (``output_min`` of ``ahb_resp``, FF)
 
+CI (``.ci/run`` on a clean clone of 158a494 with an empty home folder)
+passed in 895 s of its 20 minutes on an otherwise idle machine, after the
+release run had ended. It runs the function checks of ``teq_asap7``,
+``teq_ihp``, the grade and both rows side by side, then synthesis,
+placement and the early sign-off of both kits, the grade and both rows. An
+earlier run at 860ec38, beside the release run, passed in 1,428 s. The
+later commits change records and documents only.
+
 Rows in the release run and after it
 ------------------------------------
 

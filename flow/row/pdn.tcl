@@ -88,22 +88,17 @@ add_pdn_connect -grid instances -layers [list $macro_strap_layer $row_strap_laye
 # The notches hold only the notch pins' wires, but nothing obstructs them in
 # the instances' views, so they are blocked on the ring straps' layer while
 # the grid is made.
-set notch_blocks {}
 if {[info exists row_ring_strap]} {
-    set ring_strap_tech_layer [[ord::get_db_tech] findLayer $ring_strap_layer]
+    set layer [$tech findLayer $ring_strap_layer]
     foreach name $instances {
-        set box [[[ord::get_db_block] findInst $name] getBBox]
-        lappend notch_blocks [odb::dbObstruction_create [ord::get_db_block] $ring_strap_tech_layer \
-            [$box xMin] [$box yMin] [expr {[$box xMin] + round($notch_width * $dbu)}] \
-            [expr {[$box yMin] + round($notch_height * $dbu)}]]
+        set box [[$block findInst $name] getBBox]
+        lappend keep_out [odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] \
+            [expr {[$box xMin] + round($notch_width * $dbu)}] [expr {[$box yMin] + round($notch_height * $dbu)}]]
     }
 }
 
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
 foreach obstruction $keep_out {
-    odb::dbObstruction_destroy $obstruction
-}
-foreach obstruction $notch_blocks {
     odb::dbObstruction_destroy $obstruction
 }
 

@@ -548,3 +548,14 @@ standard-cell area without fill.
      -
      -
      - release_1_4
+   * - release 1.4, first attempt
+     - both, seven levels
+     - e04f8f5
+     - stopped on sign-off's rebuilt check of teq_asap7: the build folder copied from the working build kept views of release 1.3, whose rules go by time stamps; the second attempt removed every views, checks and sign-off folder first
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4

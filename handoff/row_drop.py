@@ -393,15 +393,29 @@ def feed_currents(path, points, half):
         except ValueError:
             raise DropError(f"{path}:{number_at}: unread line '{line[:80]}'")
 
-    # each feed point takes the nodes in its square, or else the nearest node on its strap
+    # Each feed point takes the nodes in its square, or else the nearest node
+    # on its strap. The solver may put a strap's node where a via below meets
+    # it rather than at the crossing (IHP: 4.9 um along the strap), so the
+    # nearest node on the strap is sought out to half the way to the next
+    # feed point on that layer; the sum of the currents taken is then held to
+    # the level's total below.
     layers = {layer for layer, _, _ in points}
     nodes = {node for segment in segments for node in segment[:2] if node[0] in layers}
     owner = {}
     for position, (layer, x, y) in enumerate(points):
         near = sorted((max(abs(node[1] - x), abs(node[2] - y)), node) for node in nodes
                       if node[0] == layer and abs(node[1] - x) <= 2 * half and abs(node[2] - y) <= 2 * half)
+        if not near:
+            others = [max(abs(x - other_x), abs(y - other_y)) for other_layer, other_x, other_y in points
+                      if other_layer == layer and (other_x, other_y) != (x, y)]
+            reach = min(others) / 2 if others else 0.0
+            near = sorted((max(abs(node[1] - x), abs(node[2] - y)), node) for node in nodes
+                          if node[0] == layer and min(abs(node[1] - x), abs(node[2] - y)) <= half + 1e-4
+                          and max(abs(node[1] - x), abs(node[2] - y)) < reach)
         inside_square = [node for distance, node in near if distance <= half + 1e-4]
         for node in inside_square or [node for _, node in near[:1]]:
+            if node in owner and owner[node] != position:
+                raise DropError(f"{path}: the node {node} lies near two feed points")
             owner[node] = position
         if not near:
             raise DropError(f"{path}: no node near the feed point {layer} ({x}, {y})")

@@ -800,6 +800,15 @@ The L is stated as a polygon on the ``OVERLAP`` layer, after every other
 obstruction, because a reader whose technology LEF lacks that layer drops the
 obstructions that follow it. The notch is free on every layer.
 
+On IHP, whose technology LEF has antenna rules, each input pin states its gate
+area for every layer, without the layer name that the layout tool writes (the
+highest layer of the macro's own path from the pin to the gate, Metal3 to
+Metal5). The router's antenna check counts a named layer's area only from that
+layer up and so passes a chip's lower wires into the pin that sign-off's
+antenna check fails; stated for every layer, the conservative form, the area
+counts under every wire of the chip in both checks. The pins' metal and
+diffusion areas stay as written.
+
 Revisions
 ---------
 
@@ -1015,7 +1024,14 @@ hierarchy in which each instance is the hardened block of its kit's
 revision-1 level. The top module ``teq_pair`` holds ``u_west`` and
 ``u_east``. The reference enters at ``u_west``, runs from its ``ref_out_*``
 to ``u_east``'s ``ref_in_*`` pin to pin at the seam, with no cell or wire of
-the row between them, and leaves at ``u_east``. Both instances share ``clk``,
+the row between them, and leaves at ``u_east``. The row's database states
+each of the 21 seam nets as one wire that lies wholly on its two pins' own
+shapes, at their width on their layer, from the west pin's outer end to the
+east pin's. It adds no metal, since the GDS draws it over the pins, but
+extraction then gives the net the resistance and capacitance of that metal,
+where a net with no wire gets no parasitics and counts as unrouted. ``make
+pair-seam`` checks that every seam net has the two pins alone, pins that
+touch, and no metal of the row beyond them. Both instances share ``clk``,
 ``hclk``, ``rst_n``, ``hresetn``, ``scan_en`` and ``scan_mode``. Every other
 port of an instance is a port of the row, named with the instance's side
 (``rx_west_data``, ``fft_east_valid``, ``ahb_west_sel``, ``scan_east_in``).

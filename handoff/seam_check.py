@@ -1,6 +1,7 @@
 """The reference crosses the seam of the row pin to pin: each net from
-u_west's ref_out_* to u_east's ref_in_* has those two pins alone, no wire of
-the row, and pin shapes that touch."""
+u_west's ref_out_* to u_east's ref_in_* has those two pins alone, pin shapes
+that touch, and no metal of the row beyond those shapes: its wire, stated so
+that extraction sees the pins' metal, lies wholly on the two pins."""
 
 import re
 import sys
@@ -23,9 +24,72 @@ def lef_pins(path):
     return pins
 
 
+def layer_widths(path):
+    widths = {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", open(path).read(), re.S | re.M):
+        if re.search(r"TYPE\s+ROUTING", body):
+            width = re.search(r"^\s*WIDTH\s+(\S+)\s*;", body, re.M)
+            if width:
+                widths[name] = float(width.group(1))
+    if not widths:
+        sys.exit(f"seam_check: error: no routing layer in {path}")
+    return widths
+
+
+def wire_rects(block, widths, dbu):
+    """Each segment of a net's wire as (layer, x1, y1, x2, y2) in microns,
+    with its ends extended by half its width, or a reason it is not read."""
+    rects = []
+    for kind, body in re.findall(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD|SHIELD)\s+(.*?)(?=\+\s*[A-Z]|$)", block, re.S):
+        if kind not in ("ROUTED", "FIXED"):
+            return None, f"has {kind} wiring"
+        for path in re.split(r"\bNEW\b", body):
+            words = path.split()
+            if not words or words[0] not in widths:
+                return None, f"has a wire on an unknown layer {words[:1]}"
+            half = widths[words[0]] / 2
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)", path)
+            rest = re.sub(r"\([^)]*\)", " ", " ".join(words[1:])).split()
+            if rest or len(points) < 2:
+                return None, f"has a wire with vias or shapes that are not read: {' '.join(rest[:3])}"
+            x = y = None
+            previous = None
+            for px, py, ext in points:
+                x = x if px == "*" else int(px) / dbu
+                y = y if py == "*" else int(py) / dbu
+                extension = half if not ext else int(ext) / dbu
+                if previous:
+                    (ax, ay, aext), (bx, by) = previous, (x, y)
+                    if ax != bx and ay != by:
+                        return None, "has a diagonal wire"
+                    if ay == by:
+                        rects.append((words[0], min(ax, bx) - extension, ay - half, max(ax, bx) + extension, ay + half))
+                    else:
+                        rects.append((words[0], ax - half, min(ay, by) - extension, ax + half, max(ay, by) + extension))
+                previous = (x, y, extension)
+    return rects, None
+
+
+def covered(rect, shapes):
+    """Whether the union of shapes covers rect: each shape must span the
+    rect across, and their spans along it must leave no gap."""
+    layer, x1, y1, x2, y2 = rect
+    if y2 - y1 > x2 - x1:
+        return covered((layer, y1, x1, y2, x2), [(on, (b0, a0, b1, a1)) for on, (a0, b0, a1, b1) in shapes])
+    spans = sorted((max(a0, x1), min(a1, x2)) for on, (a0, b0, a1, b1) in shapes
+                   if on == layer and b0 <= y1 + 1e-6 and b1 >= y2 - 1e-6 and a0 < x2 and a1 > x1)
+    reach = x1
+    for low, high in spans:
+        if low > reach + 1e-6:
+            return False
+        reach = max(reach, high)
+    return reach >= x2 - 1e-6
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: seam_check.py FINAL.def MACRO.lef")
+    if len(sys.argv) != 4:
+        sys.exit("usage: seam_check.py FINAL.def MACRO.lef TECH.lef")
+    widths = layer_widths(sys.argv[3])
     text = open(sys.argv[1]).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
@@ -44,6 +108,7 @@ def main():
         sys.exit("seam_check: error: no NETS section")
     seam = 0
     failed = 0
+    wired = 0
     for block in nets.group(1).split(";\n"):
         head = re.match(r"\s*- (\S+)(.*)", block, re.S)
         if not head or "( u_east ref_in_" not in block:
@@ -58,8 +123,6 @@ def main():
             problems.append(f"connects {connections}")
         elif west[0] != east[0].replace("ref_in_", "ref_out_"):
             problems.append(f"joins {west[0]} to {east[0]}")
-        if "ROUTED" in block or "FIXED" in block:
-            problems.append("has a wire of the row")
         if not problems:
             touch = False
             west_shapes = pins.get(west[0], [])
@@ -77,6 +140,18 @@ def main():
                         touch = True
             if not touch:
                 problems.append("pin shapes do not touch")
+            placed_shapes = [(layer, (a0 + places[side][0], b0 + places[side][1], a1 + places[side][0], b1 + places[side][1]))
+                             for side, shapes in (("u_west", west_shapes), ("u_east", east_shapes))
+                             for layer, (a0, b0, a1, b1) in shapes]
+            rects, reason = wire_rects(block, widths, dbu)
+            if reason:
+                problems.append(reason)
+            for rect in rects or []:
+                if not covered(rect, placed_shapes):
+                    problems.append(f"has metal of the row beyond its pins on {rect[0]} at "
+                                    f"({rect[1]:.3f}, {rect[2]:.3f}, {rect[3]:.3f}, {rect[4]:.3f})")
+                    break
+            wired += bool(rects)
         if problems:
             failed += 1
             print(f"seam_check: {net}: {'; '.join(problems)}")
@@ -86,7 +161,7 @@ def main():
     if failed:
         print(f"seam_check: FAIL, {failed} of {seam} seam nets")
         sys.exit(1)
-    print(f"seam_check: PASS, {seam} seam nets pin to pin with no wire")
+    print(f"seam_check: PASS, {seam} seam nets pin to pin, {wired} with a wire on their pins alone and none beyond")
 
 
 if __name__ == "__main__":

@@ -98,20 +98,21 @@ pair-table-cases:
 		bash tests/reject.sh $$case $$? $$log '^pair_port_bounds: error:' || exit 1; \
 	done
 
-# The seam nets have no wire by design, so sign-off's parasitics check counts
-# them as unrouted; this check stands in for them. The cases move the east
-# instance by one site and give one seam net a wire.
+# The seam nets join pin to pin, each with a wire that lies on its two pins'
+# shapes alone. The cases move the east instance by one site, give one seam
+# net a wire of its own across the row, and lengthen one seam net's wire
+# past its pins.
 PAIR_MACRO_LEF := views/r1/teq_$(KIT_FAMILY).lef
 .PHONY: pair-seam pair-seam-cases
 pair-seam: $(PAIR_LAYOUT)/final.gds
-	python3 handoff/seam_check.py $(PAIR_LAYOUT)/final.def $(PAIR_MACRO_LEF)
+	python3 handoff/seam_check.py $(PAIR_LAYOUT)/final.def $(PAIR_MACRO_LEF) $(PAIR_TECH_LEF)
 
 pair-seam-cases: $(PAIR_LAYOUT)/final.gds
 	@mkdir -p $(PAIR_BUILD)/cases
 	@for case in tests/cases/seam_*.py; do \
 		name=$$(basename $$case .py); \
 		python3 $$case $(PAIR_LAYOUT)/final.def $(PAIR_BUILD)/cases/$$name.def || exit 1; \
-		python3 handoff/seam_check.py $(PAIR_BUILD)/cases/$$name.def $(PAIR_MACRO_LEF) > $(PAIR_BUILD)/cases/$$name.txt 2>&1; \
+		python3 handoff/seam_check.py $(PAIR_BUILD)/cases/$$name.def $(PAIR_MACRO_LEF) $(PAIR_TECH_LEF) > $(PAIR_BUILD)/cases/$$name.txt 2>&1; \
 		bash tests/reject.sh $$case $$? $(PAIR_BUILD)/cases/$$name.txt '^seam_check: FAIL' || exit 1; \
 	done
 
@@ -154,9 +155,9 @@ doc/images/teq_$(PAIR_KIT).png: $(PAIR_LAYOUT)/final.gds
 PAIR_DROP_LEVEL = $(BUILD)/signoff/teq_$(KIT_FAMILY)_r1
 PAIR_DROP_ROW = $(BUILD)/signoff/teq_$(PAIR_KIT)
 PAIR_DROP_CURRENTS ?= $(PAIR_DROP_LEVEL)/ir
-PAIR_DROP_TECH = $(shell echo 'source flow/$(KIT_FAMILY).tcl; puts $$tech_lef' | FLOW_HOME=$(FLOW_HOME) tclsh)
+PAIR_TECH_LEF = $(shell echo 'source flow/$(KIT_FAMILY).tcl; puts $$tech_lef' | FLOW_HOME=$(FLOW_HOME) tclsh)
 PAIR_DROP_RC = $(if $(filter asap7,$(KIT_FAMILY)),--rc $(shell echo 'source flow/asap7.tcl; puts $$rc_script' | FLOW_HOME=$(FLOW_HOME) tclsh) --rc-unit 1000)
-PAIR_DROP = python3 handoff/row_drop.py --kit $(KIT_FAMILY) --tech $(PAIR_DROP_TECH) $(PAIR_DROP_RC) \
+PAIR_DROP = python3 handoff/row_drop.py --kit $(KIT_FAMILY) --tech $(PAIR_TECH_LEF) $(PAIR_DROP_RC) \
 	--macro-lef $(PAIR_MACRO_LEF) --crossings signoff/teq_$(KIT_FAMILY).crossings.toml \
 	--instance-report $(PAIR_DROP_LEVEL)/report.json --row-power $(PAIR_DROP_ROW)/power/instances.tsv \
 	--volts $(if $(filter asap7,$(KIT_FAMILY)),0.7,1.2)

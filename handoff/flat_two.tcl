@@ -76,9 +76,10 @@ if {[llength $seam] != 21} {
     exit 1
 }
 
-# Every driver must carry extracted wires. The seam nets have none beyond
-# the instances' own, so their 21 drivers are only partly annotated. Cell
-# outputs that drive no load (the adders' CON) are left out.
+# Every driver must carry extracted wires. The row states each seam net as
+# a wire on its two pins, so the row's parasitics annotate the seam too; a
+# row without those wires leaves the 21 seam drivers partly annotated, which
+# is allowed. Cell outputs that drive no load (the adders' CON) are left out.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $text -> count list partial]} {
     puts "FAIL: $corner $mode: no parasitic annotation report"

@@ -20,6 +20,9 @@ layout, and ``make update-views KIT=...`` renews them.
 The abstract obstructs every routing layer that the macro uses over the
 whole L, less a clearance around each pin, so the chip routes nothing over
 the instance (specification, Abstract). The notch is free on every layer.
+On IHP each input pin states its gate area for every layer, so a chip's
+antenna check counts it under the chip's wires on every layer into the pin,
+as sign-off does; the rows read the views as they are.
 
 Each Liberty file holds both modes of the macro, ``func`` and ``shift``. The
 model of each mode was written in a session of its own with one corner

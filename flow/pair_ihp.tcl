@@ -62,19 +62,9 @@ set clock_layers Metal2-TopMetal1
 set top_layer TopMetal1
 set antenna_diode sg13g2_antennanp
 
-# the instances' own views
-# The instances' pins give their gate area on Metal3, from where the router's
-# antenna check counts it, while sign-off counts it from the pin's own layer
-# up. The flow reads a copy of the LEF that gives the area on every layer,
-# so that repair also mends the Metal2 of the long wires into the notch pins.
-set antenna_lef [file join $::env(RESULTS) teq_ihp_antenna.lef]
-set lef_file [open $macro_lef]
-set lef_text [read $lef_file]
-close $lef_file
-regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER \S+ ;} $lef_text {\1 ;} lef_text
-set lef_file [open $antenna_lef w]
-puts -nonewline $lef_file $lef_text
-close $lef_file
-lappend cell_lefs $antenna_lef
+# the instances' own views, whose pins state their gate area for every
+# layer (specification, Hand-off views), so that antenna repair also mends
+# the Metal2 of the long wires into the notch pins
+lappend cell_lefs $macro_lef
 lappend libs(slow) $macro_libs(slow)
 lappend libs(fast) $macro_libs(fast)

@@ -209,6 +209,16 @@ lines += ["    LAYER OVERLAP ;\n",
           "      POLYGON " + " ".join(f"{microns(x)} {microns(y)}" for x, y in polygon) + " ;\n"]
 left_out = sorted(used - set(layers))
 
-open(lef_out, "w").write(text[:obstruction.start(2)] + "".join(lines) + text[obstruction.end(2):])
+# The writer states each input pin's gate area on one layer (Metal3 to
+# Metal5 on IHP). The router's antenna check counts that area only from the
+# stated layer up, so it passes a chip's wires below that layer into the pin
+# that sign-off's antenna check fails (seven faults on the IHP row); stated
+# for every layer, the conservative form, both checks count it under every
+# wire of the chip.
+head, stated = re.subn(r"(ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;", r"\1 ;", text[:obstruction.start(2)])
+if re.search(r"ANTENNAGATEAREA[^;]*LAYER", head):
+    sys.exit(f"abstract_outline: a gate area of {lef_in} is not understood")
+
+open(lef_out, "w").write(head + "".join(lines) + text[obstruction.end(2):])
 print(f"abstract_outline: outline of {len(polygon)} vertices, obstructions by layer: {', '.join(counts)}; "
-      f"left out: {' '.join(left_out) or 'none'}")
+      f"left out: {' '.join(left_out) or 'none'}; gate areas stated for every layer: {stated}")

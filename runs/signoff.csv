@@ -94,7 +94,7 @@ teq_pair_asap7,power_mw,23.4462
 teq_pair_asap7,setup_slack_ns,0.061043
 teq_pair_asap7,synth_cells,0
 teq_pair_asap7,timed_endpoints,722
-teq_pair_asap7,wire_length_um,18858.8
+teq_pair_asap7,wire_length_um,18861.9
 teq_pair_ihp,bench_latency_cycles,6
 teq_pair_ihp,bench_output_msps,332
 teq_pair_ihp,bench_update_cycles,10
@@ -110,4 +110,4 @@ teq_pair_ihp,power_mw,114.031
 teq_pair_ihp,setup_slack_ns,0.76172
 teq_pair_ihp,synth_cells,0
 teq_pair_ihp,timed_endpoints,722
-teq_pair_ihp,wire_length_um,74431.1
+teq_pair_ihp,wire_length_um,74457.2

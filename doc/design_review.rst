@@ -268,8 +268,9 @@ run has been made.
      - The rows' figures are recorded from a whole working-build sign-off
        with ``--record`` before the release commit.
      - the rows' figures are in the runs table from whole working-build
-       sign-offs with ``--record`` (ASAP7 at e04f8f5, IHP at 2d1cf21), each
-       open only on its tool rows; the release run of 1.4 at 111abb3 reads
+       sign-offs with ``--record`` (ASAP7 at e04f8f5, IHP at 2d1cf21, both
+       again at 5154723), each open only on its tool rows; the release run
+       of 1.4 at 111abb3 reads
        the rows' record check (runs record Release 1.4)
    * - W3
      - The views are written with ``scan_mode`` and ``scan_en`` held at 0, so
@@ -306,8 +307,10 @@ run has been made.
        drop from the chip's strap crossings), and the release run of 1.4
        signs off each level with it; the row's own drop from its supply
        pins to the crossings and its own cells, by sign-off on the IHP row
-       (0.134% / 0.120%) and by the project's own check on the ASAP7 row
-       (``make pair-drop``, 0.403% / 0.404% at the crossings, 0.113% /
-       0.163% at the row's cells), where sign-off draws each instance's
-       current at one point (0.886% / 0.927%, a tool item in the pending
-       list)
+       (0.134% / 0.120%) and by the project's own check on both rows
+       (``make pair-drop``: ASAP7 0.403% / 0.404% at the crossings, 0.113% /
+       0.163% at the row's cells; IHP 0.014% and 0.135% / 0.124%), where on
+       ASAP7 sign-off draws each instance's current at the node of each M6
+       strap nearest the instance's centre and counts the instance's own
+       strap metal again (0.886% / 0.927%, a tool item in the pending list;
+       runs record Rows after release 1.4)

@@ -559,3 +559,25 @@ standard-cell area without fill.
      -
      -
      - release_1_4
+   * - seam nets as wires on their pins, views' gate areas for every layer; whole working-build sign-offs
+     - IHP levels, both rows
+     - 5154723
+     - teq_ihp_r1 and teq_ihp SIGNOFF PASS (31, 30); teq_pair_ihp SIGNOFF PASS (30), and 31 with the release bars in the same build; teq_pair_asap7 OPEN, 28 passed, open only the drop tool item; parasitics closed on both rows
+     - +61.0 ps / +0.762 ns (rows)
+     - 0
+     - +48.5 ps / +0.214 ns (rows)
+     -
+     - 0
+     - 56.9 / 4,461.6 (row's own cells)
+     - rows_after_1_4
+   * - flat run of the rows' final layouts
+     - both rows
+     - 7a937e2
+     - across the seam +465.5 ps / +123 ps (ASAP7), +2.778 ns / +0.539 ns (IHP), every driver annotated, both bad inputs rejected
+     - +45.0 ps / +0.489 ns (in the row)
+     -
+     - +10.2 ps / +0.074 ns (in the row)
+     -
+     -
+     -
+     - rows_after_1_4

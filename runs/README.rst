@@ -581,3 +581,14 @@ standard-cell area without fill.
      -
      -
      - rows_after_1_4
+   * - CI on a clean clone with an empty home folder, beside a clean-checkout run
+     - both, five function runs and five placements
+     - ad401b0
+     - make ci passed in 1,194 s, with the clean-checkout run of the IHP levels sharing the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - rows_after_1_4

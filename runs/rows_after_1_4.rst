@@ -192,14 +192,20 @@ modes at every corner, each with its six bad inputs rejected. The IHP
 packages hold release 1.4's LEF, whose gate areas name one layer; the views
 on main state them for every layer.
 
+Stricter antenna deck on the IHP row
+------------------------------------
+
+The kit's antenna deck in its stricter copy (``signoff help closing``) ran
+on the final IHP row's GDS, with the seam wires and the views' gate areas
+(21 minutes). It marks the same three gates of ``u_east`` beside the seam
+as on the row's first layouts, and nothing else: cumulative Metal4 ratios of
+328.9, 263.8 and 200.1 against 200 (where the copy lets 220 stand), carried
+to the higher layers' rules. The metal is the instances' own, since the
+seam wires lie on the pins.
+
 Not done
 --------
 
-* The kit's stricter antenna deck was not run again on the IHP row. The
-  seam wires add no shape to the merged GDS, and the instances' views
-  changed only in their stated gate areas, so its three marks beside the
-  seam (ratios up to 328.9 on Metal4, on the instances' own metal) are
-  expected unchanged.
 * The DRC draws on the ASAP7 row's seam were not made again; the seam wires
   lie on the pins' own metal.
 

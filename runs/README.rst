@@ -592,3 +592,14 @@ standard-cell area without fill.
      -
      -
      - rows_after_1_4
+   * - clean-checkout sign-off of the IHP levels with the release bars
+     - IHP, three levels
+     - fa89f8e
+     - SIGNOFF PASS teq_ihp (31), teq_ihp_r1 (32), teq_pair_ihp (31), every own check; layouts equal to release 1.4's and the working build's row
+     - +0.485 ns / +0.762 ns (row)
+     - 0
+     - +0.074 ns / +0.214 ns (row)
+     -
+     - 0
+     - as release 1.4
+     - rows_after_1_4

@@ -134,7 +134,33 @@ build (04:02 to 04:09):
    SIGNOFF PASS teq_pair_ihp: 31 passed; not applicable: frozen, rebuilt, faults
 
 The IHP row thus meets the release bars on its final layout in the working
-build. It was not released: a release is a run in a clean checkout.
+build.
+
+Clean-checkout run of the IHP levels
+------------------------------------
+
+``make signoff-ihp signoff-ihp-r1 signoff-pair-ihp SIGNOFF_FLAGS=--release``
+ran in a clean checkout of fa89f8e with an empty build folder, one level at
+a time, each followed by the project's own checks (04:10 to 05:36 UTC, 86
+minutes, beside CI and other runs):
+
+.. code-block:: text
+
+   SIGNOFF PASS teq_ihp: 31 passed; not applicable: frozen, macros, levels
+   SIGNOFF PASS teq_ihp_r1: 32 passed; not applicable: macros, levels
+   SIGNOFF PASS teq_pair_ihp: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed: the views of both modes at every corner with their
+bad inputs, the four-state reset check, the scan flush, the flat run of the
+routed row in both modes at both corners, the clock targets, the crossings
+files, the equivalence of revision 1's final netlist with the patched RTL,
+and the row's seam check, clock targets and port tables with their bad
+inputs. The record check passed on all three, so the runs table's figures
+stand. The final DEF and netlist of ``teq_ihp`` and ``teq_ihp_r1`` equal
+release 1.4's byte for byte, and the row's equal the working build's
+(078152875974, 46c4040237ca). The IHP levels and row are so signed off with
+the release bars from the committed files. The ASAP7 row, open on its tool
+item, was not run, so this is no release of the issue's seven levels.
 
 .. list-table:: Rows' figures in these runs
    :header-rows: 1

@@ -431,7 +431,9 @@ drop down to the worst crossing at 0.404% and to the row's own cells at
 current drawn at its crossings (``make pair-drop``). On IHP the chip's
 TopMetal2 straps run along the rows of cells beside the instances, so those
 rows need straps of their own across them: with TopMetal1 straps every
-36.48 um joining the ring's rails to a TopMetal2 side, sign-off read 0.134%.
+36.48 um joining the ring's rails to a TopMetal2 side, sign-off read 0.134%
+and the project's own solve 0.014% at the crossings and 0.135% at the row's
+cells.
 Without them the rails were fed only from the row's far ends and dropped
 2.07% (runs records Static drop at the chip's strap crossings and Row of two
 instances, first layouts).

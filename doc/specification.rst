@@ -764,7 +764,9 @@ toward the macro's share. The feed points are generated from the routed
 layout.
 
 The row's share is checked by the project's own script (``make pair-drop``),
-because sign-off of a row draws each instance's current from a single point.
+because sign-off of a row draws each instance's current at the node of each
+of its top straps nearest its centre, and so counts the instance's own strap
+metal from there to the crossings, which the instance's share holds.
 The script builds the row's supply wires and vias from the routed layout with
 the kit's resistances and feeds them at the row's supply pins. Each instance
 draws its current at its crossings, in the shares that its own level's drop

@@ -603,3 +603,14 @@ standard-cell area without fill.
      - 0
      - as release 1.4
      - rows_after_1_4
+   * - CI on a clean clone with an empty home folder, idle machine
+     - both, five function runs and five placements
+     - 55d3864
+     - make ci passed in 849 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - rows_after_1_4

@@ -254,7 +254,8 @@ CI
 
 ``.ci/run`` on a clean clone of ad401b0 with an empty home folder passed in
 1,194 s of its 20 minutes, while a clean-checkout sign-off of the IHP levels
-shared the machine (load up to 30 on 15 cores). The unloaded figure stays
-that of 158a494 (895 s, runs record Release 1.4). Of the changes since, CI
+shared the machine (load up to 30 on 15 cores). On a clean clone of
+55d3864, whose later changes are records and documents, it passed in 849 s
+on an idle machine. Of the changes since release 1.4, CI
 runs none of the row's finish stage, the seam and drop checks and the views'
 writer; its placement of the IHP row reads the new settings and views.

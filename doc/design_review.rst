@@ -270,8 +270,8 @@ run has been made.
      - the rows' figures are in the runs table from whole working-build
        sign-offs with ``--record`` (ASAP7 at e04f8f5, IHP at 2d1cf21, both
        again at 5154723), each open only on its tool rows; the release run
-       of 1.4 at 111abb3 reads
-       the rows' record check (runs record Release 1.4)
+       of 1.4 at 111abb3 reads the rows' record check (runs record Release
+       1.4)
    * - W3
      - The views are written with ``scan_mode`` and ``scan_en`` held at 0, so
        they carry no arc of the scan ports and no shift-mode arc of

@@ -315,9 +315,8 @@ edge at the same offsets and on the same layer as ``ref_in_*`` enters the
 west edge, so the reference joins pin to pin. A chip whose extraction skips
 nets without wires should state each such net as a wire on the two pins' own
 shapes, as the rows do, so that the net is annotated with the pins' metal.
-The chip's converter interface
-sits in the notch, whose top and right edges carry only ``rx_*``. Everything
-else is on the north edge.
+The chip's converter interface sits in the notch, whose top and right edges
+carry only ``rx_*``. Everything else is on the north edge.
 
 Each instance adds one cycle to the reference. The chip presents the
 converter samples and ``rx_valid`` of the k-th instance of a row (counted from
@@ -336,8 +335,9 @@ corners in both modes and under the row's constraints. The worst path across
 the seam has +465.5 ps of setup slack at SS and +123 ps of hold slack at FF
 on ASAP7, and +2.778 ns and +0.539 ns on IHP. Inside the row, the worst hold
 slack at the fast corner is +10.2 ps on ASAP7 and +0.074 ns on IHP, as in one
-instance (runs record Rows after release 1.4, on the rows' final layouts). Levels that no row
-holds are timed as two instances joined by a generated wrapper.
+instance (runs record Rows after release 1.4, on the rows' final layouts).
+Levels that no row holds are timed as two instances joined by a generated
+wrapper.
 
 The levels ``teq_pair_asap7`` and ``teq_pair_ihp`` build such a row of two
 instances of revision 1 from these views (specification, Row of two abutted

@@ -62,10 +62,13 @@ def wire_rects(block, widths, dbu):
                     (ax, ay, aext), (bx, by) = previous, (x, y)
                     if ax != bx and ay != by:
                         return None, "has a diagonal wire"
+                    # each end reaches past its own point by that point's extension
                     if ay == by:
-                        rects.append((words[0], min(ax, bx) - extension, ay - half, max(ax, bx) + extension, ay + half))
+                        (lo, lo_ext), (hi, hi_ext) = sorted([(ax, aext), (bx, extension)])
+                        rects.append((words[0], lo - lo_ext, ay - half, hi + hi_ext, ay + half))
                     else:
-                        rects.append((words[0], ax - half, min(ay, by) - extension, ax + half, max(ay, by) + extension))
+                        (lo, lo_ext), (hi, hi_ext) = sorted([(ay, aext), (by, extension)])
+                        rects.append((words[0], ax - half, lo - lo_ext, ax + half, hi + hi_ext))
                 previous = (x, y, extension)
     return rects, None
 

@@ -100,8 +100,8 @@ pair-table-cases:
 
 # The seam nets join pin to pin, each with a wire that lies on its two pins'
 # shapes alone. The cases move the east instance by one site, give one seam
-# net a wire of its own across the row, and lengthen one seam net's wire
-# past its pins.
+# net a wire of its own across the row, lengthen one seam net's wire past
+# its pins, and extend one wire's first end past its pin.
 PAIR_MACRO_LEF := views/r1/teq_$(KIT_FAMILY).lef
 .PHONY: pair-seam pair-seam-cases
 pair-seam: $(PAIR_LAYOUT)/final.gds

@@ -109,7 +109,7 @@ signoff:
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* checks clock-targets closure-cases strap-crossings-check strap-crossings-cases
+	$(MAKE) KIT=$* checks clock-targets closure-cases strap-crossings-check strap-crossings-cases supply-windows-cases
 
 # the speed grade, a layout of its own from the patched RTL, whose footprint
 # and pins must equal those of teq_asap7
@@ -117,7 +117,7 @@ signoff-asap7_1g2: eco-source
 	$(MAKE) KIT=asap7_1g2 finish picture handoff-views
 	signoff run signoff/teq_asap7_1g2.toml $(SIGNOFF_FLAGS)
 	$(MAKE) KIT=asap7_1g2 checks clock-targets closure-cases equiv-final lef-compare-cases strap-crossings-check \
-		strap-crossings-cases
+		strap-crossings-cases supply-windows-cases
 
 # revision 1 from the routed layout of revision 0, and its ECO netlist
 # proved equal to a synthesis of the patched RTL
@@ -125,7 +125,7 @@ signoff-asap7-r1 signoff-ihp-r1: signoff-%-r1: eco-source
 	$(MAKE) KIT=$* REV=r1 synth finish handoff-views
 	signoff run signoff/teq_$*_r1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) KIT=$* pair-layout
-	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final strap-crossings-check
+	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final strap-crossings-check supply-windows-cases
 
 # the row of two instances of revision 1, after its instance's level
 signoff-pair-asap7 signoff-pair-ihp: signoff-pair-%: eco-source
@@ -179,6 +179,23 @@ strap-crossings-check:
 	@diff $(CROSSINGS_FILE) $(CROSSINGS_DIR)/crossings.toml > $(CROSSINGS_DIR)/diff.txt \
 		|| { echo "strap_crossings: FAIL: $(CROSSINGS_FILE) differs from $(CROSSINGS_DEF)"; head -10 $(CROSSINGS_DIR)/diff.txt; exit 1; }
 	@echo "strap_crossings: $(CROSSINGS_FILE) matches $(CROSSINGS_DEF)"
+
+# The committed view's supply pins are the windows at those feed points
+# (specification, Abstract). Each case edits a copy of the view.
+WINDOWS_VIEW = $(VIEWS_COMMITTED_DIR)/teq_$(KIT).lef
+WINDOWS := python3 handoff/supply_windows.py $(CROSSINGS_FILE)
+.PHONY: supply-windows supply-windows-cases
+supply-windows:
+	$(WINDOWS) $(WINDOWS_VIEW) $(KIT_FAMILY)
+
+supply-windows-cases: supply-windows $(wildcard tests/cases/supply_windows_*.py)
+	@for case in tests/cases/supply_windows_*.py; do \
+		dir=$(CROSSINGS_DIR)/$$(basename $$case .py); rm -rf $$dir; mkdir -p $$dir; \
+		python3 $$case $(WINDOWS_VIEW) $$dir/teq.lef || exit 1; \
+		if cmp -s $(WINDOWS_VIEW) $$dir/teq.lef; then echo "$$case: changes nothing"; exit 1; fi; \
+		$(WINDOWS) $$dir/teq.lef $(KIT_FAMILY) > $$dir/result.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir/result.txt '^supply_windows: FAIL' || exit 1; \
+	done
 
 strap-crossings-cases: $(wildcard tests/cases/strap_crossings_*.py)
 	@for case in tests/cases/strap_crossings_*.py; do \

@@ -20,6 +20,8 @@ layout, and ``make update-views KIT=...`` renews them.
 The abstract obstructs every routing layer that the macro uses over the
 whole L, less a clearance around each pin, so the chip routes nothing over
 the instance (specification, Abstract). The notch is free on every layer.
+Each supply pin is stated as its windows where the chip's straps cross the
+top straps (see Power).
 On IHP each input pin states its gate area for every layer, so a chip's
 antenna check counts it under the chip's wires on every layer into the pin,
 as sign-off does; the rows read the views as they are.
@@ -392,10 +394,13 @@ of ``clk`` and ``hclk``, with both clocks running.
 Power
 -----
 
-The supply pins are the top straps (M6 on ASAP7, TopMetal1 on IHP). The
-chip's straps must cross them at the layer, width, pitch and offsets that the
-specification fixes for every chip (specification, The chip's straps), and
-be joined to them at every crossing of their own net. The chip's 2% of static
+The supply pins are windows on the top straps (M6 on ASAP7, TopMetal1 on
+IHP), one at each place where the specification's chip straps cross a top
+strap of the pin's net; the rest of the top straps lies under the
+obstruction (specification, Abstract). The chip's straps must cross them at
+the layer, width, pitch and offsets that the specification fixes for every
+chip (specification, The chip's straps), and be joined to them at every
+window. A chip whose straps lie elsewhere finds no supply pin under them. The chip's 2% of static
 drop per rail is shared out between the levels (specification, Static drop).
 Each instance takes 1.5% from those crossings, and sign-off feeds its supply
 there alone. The chip's grid must keep its own drop from the chip's supply

@@ -763,17 +763,18 @@ supply at those crossings alone, so the top straps between them count
 toward the macro's share. The feed points are generated from the routed
 layout.
 
-The row's share is checked by the project's own script (``make pair-drop``),
-because sign-off of a row draws each instance's current at the node of each
-of its top straps nearest its centre, and so counts the instance's own strap
-metal from there to the crossings, which the instance's share holds.
-The script builds the row's supply wires and vias from the routed layout with
-the kit's resistances and feeds them at the row's supply pins. Each instance
-draws its current at its crossings, in the shares that its own level's drop
-run takes at each of them, and each of the row's own cells draws its power at
-its rail. The via between a chip strap and a top strap counts toward the
-row's share. Every crossing and every cell of the row must stay within that
-share.
+Sign-off of a row draws each instance's current at the instance's supply
+pins, which the abstract states as the windows at the crossings (Abstract),
+so the row's share runs from the row's supply pins down to the crossings and
+holds no metal of the instance. The project's own script (``make
+pair-drop``) checks the same share with each instance's current drawn at its
+crossings in the shares that its own level's drop run takes at each of them,
+which sign-off spreads over the windows by its own rule. The script builds
+the row's supply wires and vias from the routed layout with the kit's
+resistances and feeds them at the row's supply pins, and each of the row's
+own cells draws its power at its rail. The via between a chip strap and a
+top strap counts toward the row's share. Every crossing and every cell of
+the row must stay within that share.
 
 Abstract
 --------
@@ -786,6 +787,18 @@ that the technology LEF gives the layer (18 nm on ASAP7 M1 to M3 and 72 nm on
 M4 to M6, 0.60 um on IHP Metal1 to Metal5 and 1.64 um on TopMetal1), so the
 chip's wires reach the signal pins from outside the edges and its straps reach
 the supply pins from above without a spacing fault.
+
+Each supply pin is stated as its windows at the crossings of the chip's
+straps (The chip's straps): one rectangle for each crossing of its net, as
+long as the chip strap is wide, along the top strap, and as wide as the top
+strap (0.544 by 0.288 um on ASAP7, 10 by 4 um on IHP), 72 for each net on
+ASAP7 and 90 (VDD) and 93 (VSS) on IHP. The rest of each top strap lies under
+the layer's obstruction. So a chip can join the macro only where the
+specification places its straps, and a chip's static drop run draws the
+macro's current at the points from which the macro's own share is counted.
+``make supply-windows`` holds the committed abstract's windows to the feed
+points of the level's drop run, one window on each crossing. The abstracts of
+release 1.4 and earlier stated each whole top strap as a pin.
 
 The chip may route nothing else over the macro. A wire of the chip across the
 instance would couple to the macro's own wires, which the delivered parasitics

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 from decimal import Decimal
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from strap_crossings import KITS, CrossingError, crossings  # noqa: E402
 
 # The abstract keeps the writer's pins and replaces its obstructions. Every
 # routing layer that the macro uses is obstructed over the whole L, less a
@@ -11,6 +15,13 @@ from decimal import Decimal
 # layers are left out, since the chip's router does not read them. The L
 # itself is stated last, on the OVERLAP layer, because a reader whose
 # technology lacks that layer drops the rest of the obstructions after it.
+#
+# Each supply pin is stated as its windows where the chip's straps cross the
+# macro's top straps (specification, The chip's straps), each the crossing's
+# area: the chip strap's width across the top strap's. The rest of the top
+# straps is obstructed like any other metal of the macro. A chip can join the
+# macro only at those places, and a chip's static drop run draws the macro's
+# current there, where the macro's own drop is counted from.
 
 # coordinates are held as whole picometres
 SCALE = Decimal(10) ** 6
@@ -139,13 +150,73 @@ def subtract_rects(bands, rects):
     return result
 
 
-lef_in, def_file, tech_lef, lef_out = sys.argv[1:5]
+# The writer's supply pins with each top strap cut to its crossings, as the
+# text of the pins and the count of windows for each net.
+def supply_windows(text, def_file, kit):
+    chip = KITS[kit]
+    try:
+        units, layer, sources = crossings(def_file, kit)
+    except CrossingError as error:
+        sys.exit(f"abstract_outline: {def_file}: {error}")
+    die = die_polygon(def_file)
+    left, bottom = min(x for x, _ in die), min(y for _, y in die)
+    half = picometres(chip["width"]) // 2
+    counts = {}
+
+    def rewrite(match):
+        name, body = match.group(1), match.group(0)
+        if not re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", body, re.M):
+            return body
+        if name not in sources:
+            sys.exit(f"abstract_outline: supply pin {name} has no net of that name on {layer} in {def_file}")
+        words = statements(body)
+        layers_named = [statement[1] for statement in words if statement[:1] == ["LAYER"]]
+        if layers_named != [layer] or len(re.findall(r"^\s*PORT\s*$", body, re.M)) != 1:
+            sys.exit(f"abstract_outline: supply pin {name} is not one port on {layer} alone: {' '.join(layers_named)}")
+        rects = []
+        for statement in words:
+            if statement[:1] == ["RECT"] and len(statement) == 5:
+                x1, y1, x2, y2 = (picometres(value) for value in statement[1:])
+                rects.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif statement and statement[0] not in ("PIN", "DIRECTION", "USE", "LAYER", "SHAPE") and statement != [name]:
+                sys.exit(f"abstract_outline: supply pin {name} has {' '.join(statement[:3])}, which is not handled")
+        windows, crossed = [], set()
+        for x, y in sources[name]:
+            x, y = x * int(SCALE) // units - left, y * int(SCALE) // units - bottom
+            found = [rect for rect in rects if rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]]
+            if len(found) != 1:
+                sys.exit(f"abstract_outline: the crossing of {name} at ({microns(x)}, {microns(y)}) lies on "
+                         f"{len(found)} of its pin shapes")
+            x1, y1, x2, y2 = found[0]
+            window = (x - half, y1, x + half, y2) if chip["axis"] == "x" else (x1, y - half, x2, y + half)
+            if window[0] < x1 or window[2] > x2 or window[1] < y1 or window[3] > y2:
+                sys.exit(f"abstract_outline: the crossing of {name} at ({microns(x)}, {microns(y)}) reaches past its strap")
+            windows.append(window)
+            crossed.add(found[0])
+        if len(crossed) != len(rects):
+            sys.exit(f"abstract_outline: {len(rects) - len(crossed)} top straps of {name} cross no chip strap")
+        counts[name] = len(windows)
+        shapes = "".join(f"        RECT  {' '.join(microns(value) for value in window)} ;\n" for window in sorted(windows))
+        port = re.search(r"^(\s*PORT\s*\n\s*LAYER\s+\S+\s*;\s*\n)(.*?)(^\s*END\s*\n)", body, re.S | re.M)
+        if not port:
+            sys.exit(f"abstract_outline: the port of supply pin {name} is not understood")
+        return body[:port.end(1)] + shapes + body[port.start(3):]
+
+    text = re.sub(r"^\s*PIN\s+(\S+)\s*\n.*?^\s*END\s+\1\s*$", rewrite, text, flags=re.S | re.M)
+    if sorted(counts) != sorted(sources):
+        sys.exit(f"abstract_outline: supply pins {' '.join(sorted(counts))} against nets {' '.join(sorted(sources))}")
+    return text, counts
+
+
+lef_in, def_file, tech_lef, kit, lef_out = sys.argv[1:6]
+if kit not in KITS:
+    sys.exit(f"abstract_outline: unknown kit {kit}")
 
 layers = routing_layers(tech_lef)
 polygon = die_polygon(def_file)
 outline = polygon_bands(polygon)
 
-text = open(lef_in).read()
+text, windows = supply_windows(open(lef_in).read(), def_file, kit)
 obstruction = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.S | re.M)
 if not obstruction:
     sys.exit(f"abstract_outline: no OBS section in {lef_in}")
@@ -221,4 +292,5 @@ if re.search(r"ANTENNAGATEAREA[^;]*LAYER", head):
 
 open(lef_out, "w").write(head + "".join(lines) + text[obstruction.end(2):])
 print(f"abstract_outline: outline of {len(polygon)} vertices, obstructions by layer: {', '.join(counts)}; "
-      f"left out: {' '.join(left_out) or 'none'}; gate areas stated for every layer: {stated}")
+      f"left out: {' '.join(left_out) or 'none'}; gate areas stated for every layer: {stated}; "
+      f"supply windows: {', '.join(f'{net} {count}' for net, count in sorted(windows.items()))}")

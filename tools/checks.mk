@@ -148,15 +148,17 @@ $(HANDOFF_DIR)/teq_%.spef: $(HANDOFF_INPUTS) handoff/extract.tcl $(HANDOFF_SCRIP
 		> $(@D)/extract_$*.log 2>&1 || { tail -5 $(@D)/extract_$*.log; rm -f $@; exit 1; }
 	@test -s $@
 
-# the writer's pins, with obstructions drawn from the outline, the pins and
-# the technology's spacings
+# the writer's pins, each supply pin cut to its windows at the chip's strap
+# crossings, with obstructions drawn from the outline, the pins and the
+# technology's spacings
 HANDOFF_TECH_LEF = $(shell echo 'source flow/$(KIT).tcl; puts $$tech_lef' | FLOW_HOME=$(FLOW_HOME) tclsh)
 
-$(HANDOFF_DIR)/teq.lef: $(HANDOFF_INPUTS) handoff/abstract.tcl handoff/abstract_outline.py $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/teq.lef: $(HANDOFF_INPUTS) handoff/abstract.tcl handoff/abstract_outline.py handoff/strap_crossings.py \
+		$(HANDOFF_SCRIPTS)
 	$(CHECKS_LAYOUT_ENV) DATABASE=$(HANDOFF_DB) LEF=$(@D)/abstract.lef $(CHECKS_LAYOUT_TOOL) handoff/abstract.tcl \
 		> $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
 	@test -s "$(HANDOFF_TECH_LEF)" || { echo "handoff: no technology LEF for $(KIT)"; exit 1; }
-	python3 handoff/abstract_outline.py $(@D)/abstract.lef $(HANDOFF_DEF) $(HANDOFF_TECH_LEF) $@
+	python3 handoff/abstract_outline.py $(@D)/abstract.lef $(HANDOFF_DEF) $(HANDOFF_TECH_LEF) $(KIT_FAMILY) $@
 
 # Views are written from each mode's constraints less the driving cells,
 # since a driving cell on the clock port would enter every arc.

@@ -82,32 +82,32 @@ teq_ihp_r1,wire_length_um,2.18532e+06
 teq_pair_asap7,bench_latency_cycles,6
 teq_pair_asap7,bench_output_msps,2000
 teq_pair_asap7,bench_update_cycles,10
-teq_pair_asap7,cell_area_um2,56.8912
+teq_pair_asap7,cell_area_um2,57.0078
 teq_pair_asap7,core_area_um2,16427.9
 teq_pair_asap7,die_area_um2,17132.1
 teq_pair_asap7,excepted_endpoints,4
 teq_pair_asap7,exceptions,6
-teq_pair_asap7,hold_slack_ns,0.048512
+teq_pair_asap7,hold_slack_ns,0.048521
 teq_pair_asap7,max_delays_ns,1
 teq_pair_asap7,period_ns,1
-teq_pair_asap7,power_mw,23.4462
-teq_pair_asap7,setup_slack_ns,0.061043
+teq_pair_asap7,power_mw,23.4482
+teq_pair_asap7,setup_slack_ns,0.060948
 teq_pair_asap7,synth_cells,0
 teq_pair_asap7,timed_endpoints,722
-teq_pair_asap7,wire_length_um,18861.9
+teq_pair_asap7,wire_length_um,18858.6
 teq_pair_ihp,bench_latency_cycles,6
 teq_pair_ihp,bench_output_msps,332
 teq_pair_ihp,bench_update_cycles,10
-teq_pair_ihp,cell_area_um2,4461.61
+teq_pair_ihp,cell_area_um2,4434.39
 teq_pair_ihp,core_area_um2,2.49383e+06
 teq_pair_ihp,die_area_um2,2.5426e+06
 teq_pair_ihp,excepted_endpoints,4
 teq_pair_ihp,exceptions,6
-teq_pair_ihp,hold_slack_ns,0.213596
+teq_pair_ihp,hold_slack_ns,0.213656
 teq_pair_ihp,max_delays_ns,6.024
 teq_pair_ihp,period_ns,6.024
-teq_pair_ihp,power_mw,114.031
-teq_pair_ihp,setup_slack_ns,0.76172
+teq_pair_ihp,power_mw,114.038
+teq_pair_ihp,setup_slack_ns,0.762804
 teq_pair_ihp,synth_cells,0
 teq_pair_ihp,timed_endpoints,722
-teq_pair_ihp,wire_length_um,74457.2
+teq_pair_ihp,wire_length_um,74707.2

@@ -269,9 +269,9 @@ run has been made.
        with ``--record`` before the release commit.
      - the rows' figures are in the runs table from whole working-build
        sign-offs with ``--record`` (ASAP7 at e04f8f5, IHP at 2d1cf21, both
-       again at 5154723), each open only on its tool rows; the release run
-       of 1.4 at 111abb3 reads the rows' record check (runs record Release
-       1.4)
+       again at 5154723 and at e48101d); the release runs of 1.4 at 111abb3
+       and 1.5 at e48101d passed the rows' record check (runs records
+       Release 1.4 and Release 1.5)
    * - W3
      - The views are written with ``scan_mode`` and ``scan_en`` held at 0, so
        they carry no arc of the scan ports and no shift-mode arc of
@@ -292,10 +292,11 @@ run has been made.
      - Time one draw, run draws side by side, and draw until every seam
        window is reached.
      - ten draws on the ASAP7 row reached all 12 windows on the seam, each
-       passed with no marker judged (``make pair-drc-windows``, runs record
-       DRC windows of teq_pair_asap7); the default draw, which the release
-       run makes, reaches only the two at the die's edges. One draw took
-       43 minutes on one core on a loaded machine
+       passed with no marker judged, on the row of release 1.5 too (``make
+       pair-drc-windows``, runs record DRC windows of teq_pair_asap7); the
+       default draw, which the release run makes, reaches only the two at
+       the die's edges. One draw took 43 minutes on one core on a loaded
+       machine
    * - W5
      - Each instance level was fed along the whole length of its top straps,
        while in a row they are fed only where the chip's straps cross them,
@@ -305,12 +306,16 @@ run has been made.
        chip's straps), and each instance level is fed at those crossings.
      - every instance level's drop fed at the crossings (runs record Static
        drop from the chip's strap crossings), and the release run of 1.4
-       signs off each level with it; the row's own drop from its supply
-       pins to the crossings and its own cells, by sign-off on the IHP row
-       (0.134% / 0.120%) and by the project's own check on both rows
-       (``make pair-drop``: ASAP7 0.403% / 0.404% at the crossings, 0.113% /
-       0.163% at the row's cells; IHP 0.014% and 0.135% / 0.124%), where on
-       ASAP7 sign-off draws each instance's current at the node of each M6
-       strap nearest the instance's centre and counts the instance's own
-       strap metal again (0.886% / 0.927%, a tool item in the pending list;
-       runs record Rows after release 1.4)
+       signs off each level with it; the views state each supply pin as
+       its windows at the crossings (specification, Abstract), so a row's
+       sign-off draws each instance's current there; the row's own drop
+       from its supply pins to the crossings and its own cells, by
+       sign-off on both rows (ASAP7 0.135% / 0.181%, IHP 0.132% / 0.118%,
+       whole sign-offs at e48101d) and by the project's own check with
+       each instance's current in its own level's shares (``make
+       pair-drop``: ASAP7 0.403% / 0.404% at the crossings, 0.114% /
+       0.164% at the row's cells; IHP 0.014% and 0.134% / 0.123%; runs
+       record Release 1.5). While the views stated whole straps, sign-off
+       drew each instance's current at the node of each M6 strap nearest
+       the instance's centre and read 0.886% / 0.927% on the ASAP7 row
+       (runs record Rows after release 1.4)

@@ -335,9 +335,9 @@ routed row of revision 1 (``REV=r1``) from its own netlist and parasitics,
 with each instance's routed netlist and parasitics, at the slow and fast
 corners in both modes and under the row's constraints. The worst path across
 the seam has +465.5 ps of setup slack at SS and +123 ps of hold slack at FF
-on ASAP7, and +2.778 ns and +0.539 ns on IHP. Inside the row, the worst hold
+on ASAP7, and +2.776 ns and +0.541 ns on IHP. Inside the row, the worst hold
 slack at the fast corner is +10.2 ps on ASAP7 and +0.074 ns on IHP, as in one
-instance (runs record Rows after release 1.4, on the rows' final layouts).
+instance (runs record Release 1.5, on the rows of the release).
 Levels that no row holds are timed as two instances joined by a generated
 wrapper.
 
@@ -432,13 +432,15 @@ The rows of two instances show what a chip's grid needs for its 0.5%. On
 ASAP7, M8 pin straps in VDD and VSS pairs every 21.84 um over the chip's M7
 straps, with one pair over each ring of cells beside the instances, kept the
 drop down to the worst crossing at 0.404% and to the row's own cells at
-0.163%, by the project's own solve of the row's grid with each instance's
-current drawn at its crossings (``make pair-drop``). On IHP the chip's
-TopMetal2 straps run along the rows of cells beside the instances, so those
-rows need straps of their own across them: with TopMetal1 straps every
-36.48 um joining the ring's rails to a TopMetal2 side, sign-off read 0.134%
-and the project's own solve 0.014% at the crossings and 0.135% at the row's
-cells.
+0.164%, by the project's own solve of the row's grid with each instance's
+current drawn at its crossings in its own level's shares (``make
+pair-drop``); sign-off, which draws each instance's current at its supply
+windows by its own rule, read 0.181%. On IHP the chip's TopMetal2 straps run
+along the rows of cells beside the instances, so those rows need straps of
+their own across them: with TopMetal1 straps every 36.48 um joining the
+ring's rails to a TopMetal2 side, sign-off read 0.132% and the project's own
+solve 0.014% at the crossings and 0.134% at the row's cells (runs record
+Release 1.5).
 Without them the rails were fed only from the row's far ends and dropped
 2.07% (runs records Static drop at the chip's strap crossings and Row of two
 instances, first layouts).

@@ -614,3 +614,58 @@ standard-cell area without fill.
      -
      -
      - rows_after_1_4
+   * - seam check: each end of a wire reaches past its own point
+     - both rows
+     - 026dcff
+     - both rows pass; the new bad input (a wire's first end extended 1 um past its pin) rejected, which the former check passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5
+   * - supply pins as windows at the crossings, judged by swapping the macro LEF on the rows' earlier layouts
+     - both rows
+     - b10f9fd
+     - ``--only ir,grid,macros`` (and routing on IHP) passed: ASAP7 row drop 0.135% / 0.181% for 0.886% / 0.927%; IHP unchanged 0.134% / 0.120%; the tool item tried first with the earlier views: unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5
+   * - rows laid out around the new views; whole working-build sign-offs with --record
+     - both rows
+     - e48101d
+     - SIGNOFF PASS teq_pair_asap7 (29) and teq_pair_ihp (30); the pending list emptied
+     - +60.9 ps / +0.763 ns
+     - 0
+     - +48.5 ps / +0.214 ns
+     -
+     - 0
+     - 57.0 / 4,434.4 (row's own cells)
+     - release_1_5
+   * - seam DRC draws on the row laid out around the new views
+     - ASAP7 row
+     - e48101d
+     - 12 of 12 seam windows reached by ten draws, 0 markers judged
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc_windows_pair
+   * - release 1.5
+     - both, seven levels
+     - e48101d
+     - SIGNOFF PASS with the release bars on all seven levels and every own check; final DEF and netlist of the five macro levels equal release 1.4's
+     - +45.1 ps / +0.485 ns; rows +60.9 ps / +0.763 ns
+     - 0
+     - +10.2 ps / +0.074 ns; rows +48.5 ps / +0.214 ns
+     -
+     - 0
+     - as release 1.4; rows 57.0 / 4,434.4
+     - release_1_5

@@ -186,6 +186,18 @@ check (ASAP7 0.403% / 0.404% at the crossings and 0.114% / 0.164% at the
 row's cells, IHP 0.014% and 0.134% / 0.123%, both on release 1.4's currents
 of the revision-1 level). The pending list is now empty.
 
+Packages
+--------
+
+``make deliver`` ran in the release checkout for the five macro levels
+(``KIT=asap7``, ``ihp``, each with ``REV=r1``, and ``asap7_1g2``; 10:12 to
+11:54 UTC, beside the release run after each level's turn). Each package was
+gathered with its manifest and the views of release 1.5; the standalone
+constraints agree with the committed ones within 0.0000% of the period on
+``teq_asap7`` and both IHP levels and within 0.0001% on revision 1 of ASAP7
+and the grade, in both modes at every corner, each level with its three bad
+inputs rejected.
+
 Known weaknesses
 ----------------
 

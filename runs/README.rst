@@ -669,3 +669,14 @@ standard-cell area without fill.
      - 0
      - as release 1.4; rows 57.0 / 4,434.4
      - release_1_5
+   * - CI on a clean clone with an empty home folder, idle machine
+     - both, five function runs and five placements
+     - 1ef48b3
+     - make ci passed in 905 s (1,365 s at ff32847 beside the release run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5

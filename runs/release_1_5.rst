@@ -198,6 +198,16 @@ constraints agree with the committed ones within 0.0000% of the period on
 and the grade, in both modes at every corner, each level with its three bad
 inputs rejected.
 
+CI
+--
+
+``.ci/run`` on a clean clone with an empty home folder passed at 1ef48b3 in
+905 s of its 20 minutes on an otherwise idle machine, and at ff32847 in
+1,365 s beside the release run (load up to 52). It runs the function checks
+of ``teq_asap7``, ``teq_ihp``, the grade and both rows side by side, then
+synthesis, placement and the early sign-off of both kits, the grade and both
+rows. The supply-window check is not in CI; it runs in ``make signoff``.
+
 Known weaknesses
 ----------------
 

@@ -394,18 +394,18 @@ of ``clk`` and ``hclk``, with both clocks running.
 Power
 -----
 
-The supply pins are windows on the top straps (M6 on ASAP7, TopMetal1 on
-IHP), one at each place where the specification's chip straps cross a top
-strap of the pin's net; the rest of the top straps lies under the
-obstruction (specification, Abstract). The chip's straps must cross them at
-the layer, width, pitch and offsets that the specification fixes for every
-chip (specification, The chip's straps), and be joined to them at every
-window. A chip whose straps lie elsewhere finds no supply pin under them. The chip's 2% of static
-drop per rail is shared out between the levels (specification, Static drop).
-Each instance takes 1.5% from those crossings, and sign-off feeds its supply
-there alone. The chip's grid must keep its own drop from the chip's supply
-pins down to the crossings of every instance within 0.5%, at the power below
-for each instance.
+The supply pins are windows on the top straps (M6 on ASAP7, TopMetal1 on IHP),
+one at each place where the specification's chip straps cross a top strap of
+the pin's net; the rest of the top straps lies under the obstruction
+(specification, Abstract). The chip's straps must cross them at the layer,
+width, pitch and offsets that the specification fixes for every chip
+(specification, The chip's straps), and be joined to them at every window. A
+chip whose straps lie elsewhere finds no supply pin under them. The chip's 2%
+of static drop per rail is shared out between the levels (specification,
+Static drop). Each instance takes 1.5% from those crossings, and sign-off
+feeds its supply there alone. The chip's grid must keep its own drop from the
+chip's supply pins down to the crossings of every instance within 0.5%, at the
+power below for each instance.
 
 .. list-table::
    :header-rows: 1

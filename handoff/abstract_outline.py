@@ -151,14 +151,14 @@ def subtract_rects(bands, rects):
 
 
 # The writer's supply pins with each top strap cut to its crossings, as the
-# text of the pins and the count of windows for each net.
-def supply_windows(text, def_file, kit):
+# text of the pins and the count of windows for each net; die is the DEF's
+# die polygon in picometres.
+def supply_windows(text, def_file, die, kit):
     chip = KITS[kit]
     try:
         units, layer, sources = crossings(def_file, kit)
     except CrossingError as error:
         sys.exit(f"abstract_outline: {def_file}: {error}")
-    die = die_polygon(def_file)
     left, bottom = min(x for x, _ in die), min(y for _, y in die)
     half = picometres(chip["width"]) // 2
     counts = {}
@@ -216,7 +216,7 @@ layers = routing_layers(tech_lef)
 polygon = die_polygon(def_file)
 outline = polygon_bands(polygon)
 
-text, windows = supply_windows(open(lef_in).read(), def_file, kit)
+text, windows = supply_windows(open(lef_in).read(), def_file, polygon, kit)
 obstruction = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.S | re.M)
 if not obstruction:
     sys.exit(f"abstract_outline: no OBS section in {lef_in}")

@@ -278,7 +278,8 @@ run has been made.
        ``rst_n``, and the row's shift mode would be timed without them.
      - serious
      - Views that also carry the shift mode's arcs, held to the macro within
-       5% in each mode.
+       5% in each mode, or within a tenth of the hold uncertainty where
+       that is larger.
      - the views check in both modes on all five levels (runs record
        Hand-off views held to the macro); the row's shift-mode timing with
        the new views passed on both rows (36 of 36 slack items each); the

@@ -40,8 +40,11 @@ flip-flops. Every other arc, those of the scan ports included, agrees within
 ``scan_mode`` have no arcs, since each mode holds them constant.
 
 The port arcs and clock insertion delay of each view agree with the macro's
-own timing within 5% in each mode over the whole range of its tables (``make
-views``). The macro is timed with the mode's constraints, and the view with
+own timing within 5% in each mode over the whole range of its tables, or,
+for an arc other than the insertion delay, within a tenth of the hold
+uncertainty (1 ps on ASAP7, 5 ps on IHP) where that is larger (``make
+views``); such arcs lie near zero, and the port hold margins cover the
+difference. The macro is timed with the mode's constraints, and the view with
 the mode's clocks and values of ``scan_mode`` and ``scan_en``. In ``func``
 the arcs of ``rst_n`` are left out, because the macro bounds ``rst_n`` by a
 maximum delay that ignores clock latency, which no Liberty arc states.
@@ -229,8 +232,8 @@ below are those of the grade's sign-off in the release run of release 1.3.
        macro's timing) the same obstructions (``make lef-compare``)
    * - Liberty
      - written from the grade's layout at SS, TT and FF, with the compute
-       ports' arcs at the new period, held to the layout within 5% over
-       the tables' grid in each mode
+       ports' arcs at the new period, held to the layout within 5%, or
+       1 ps where that is larger, over the tables' grid in each mode
    * - ``clk``
      - 1.2 GHz (0.8334 ns), 25 ps of setup uncertainty; insertion delay
        213 / 163 / 135 ps at SS / TT / FF against 214 / 163 / 135 ps, skew

@@ -531,7 +531,7 @@ holds each class of path to a margin beyond that uncertainty.
      - the eco stage's timing against sign-off's
 
 The chip balances each instance to the clock insertion delay of its views,
-which agree with the macro's own timing within 5% (integration notes, Views),
+which is held to the macro's own within 5% (integration notes, Views),
 so at the fast corner the macro's clock may arrive 7 ps (ASAP7, of 135 ps) or
 36 ps (IHP, of 0.71 ns) later than the chip assumes. A path from a port loses
 that much. The margins of 20 ps and 0.1 ns cover it and keep the input hold

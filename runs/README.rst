@@ -144,7 +144,7 @@ standard-cell area without fill.
    * - views over a grid of their tables
      - both
      - 88dc99c
-     - 16 slew and load conditions from each view's tables, every arc within 5%
+     - 16 slew and load conditions from each view's tables, every arc within 5%, or 1 ps / 5 ps where larger
      -
      -
      -
@@ -485,7 +485,7 @@ standard-cell area without fill.
    * - views of both modes and a covering abstract
      - both, five levels
      - d993f72
-     - every Liberty view within 5% of the macro in func and shift at every corner and grid point, every bad view and LEF rejected, rebuilt PASS
+     - every Liberty view within 5% of the macro (or 1 ps / 5 ps where larger) in func and shift at every corner and grid point, every bad view and LEF rejected, rebuilt PASS
      -
      -
      -

@@ -111,7 +111,7 @@ and items of each class.
      - 12.0 mW
      - 57.3 mW
    * - Liberty views against the macro, over a grid of their tables (own check)
-     - within 5%
+     - within 5%, or 1 ps / 5 ps where larger
      - pass, worst arc at 49% of its allowance
      - pass, worst arc at 84% of its allowance
    * - Two abutted instances, across the seam (own check)

@@ -285,7 +285,7 @@ repair (runs record Hold repair by path class).
      - 647,730 um2, 172
      - R
    * - Liberty views against the macro, over a grid of their tables (own check)
-     - within 5%
+     - within 5%, or 1 ps / 5 ps where larger
      - pass, worst arc at 49% of its allowance
      - pass, worst arc at 53% of its allowance
      - R

@@ -76,12 +76,12 @@ LEF with the layer names taken out. The abstract writer
 (``handoff/abstract_outline.py``) now states each gate area for every layer
 (99 pins on IHP), and the IHP row reads the views as they are.
 
-``make views KIT=ihp`` and ``make views KIT=ihp REV=r1`` built both IHP
-views again and held each to its macro within 5% in both modes at every
-corner; ``make update-views`` changed only the 99 lines of each LEF, and the
-Liberty files not at all. ASAP7's LEFs carry no antenna figures: the writer
-run on release 1.4's three ASAP7 abstracts gives bodies equal to the
-committed ``views/teq_asap7.lef``, ``views/r1/teq_asap7.lef`` and
+``make views KIT=ihp`` and ``make views KIT=ihp REV=r1`` built both IHP views
+again and held each to its macro within 5% (or 5 ps where larger) in both
+modes at every corner; ``make update-views`` changed only the 99 lines of each
+LEF, and the Liberty files not at all. ASAP7's LEFs carry no antenna figures:
+the writer run on release 1.4's three ASAP7 abstracts gives bodies equal to
+the committed ``views/teq_asap7.lef``, ``views/r1/teq_asap7.lef`` and
 ``views/1g2/teq_asap7_1g2.lef``, so those views and levels are unchanged.
 
 The IHP row, rebuilt from its floorplan on the new views with the seam

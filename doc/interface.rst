@@ -243,20 +243,33 @@ Bus timing
 The block is an AHB-Lite subordinate. A transfer is accepted in an address
 phase in which ``ahb_sel`` = 1, ``ahb_trans[1]`` = 1 (NONSEQ or SEQ) and
 ``ahb_ready`` = 1. IDLE and BUSY transfers, and cycles with ``ahb_sel`` = 0,
-get a zero-wait OKAY. Every accepted transfer waits with ``ahb_readyout`` = 0
-for one round trip of the clock-crossing channel: 5 to 6 ``hclk`` cycles on
-an idle channel, and up to 2 more while the previous handshake returns to
-idle. It then ends in one of two ways:
+get a zero-wait OKAY. Unless the compute domain is in reset, an accepted
+transfer waits with ``ahb_readyout`` = 0 for one round trip of the
+clock-crossing channel: 5 to 6 ``hclk`` cycles when at least one ``hclk``
+cycle lies between the last cycle of the previous transfer and the address
+phase, and the address phase is not the first cycle after ``hresetn`` rises;
+otherwise up to 2 more. It then ends in one of two ways:
 
 * OKAY: one cycle with ``ahb_readyout`` = 1 and ``ahb_resp`` = 0; a read's
   ``ahb_rdata`` is valid in that cycle.
 * ERROR: one cycle with ``ahb_readyout`` = 0 and ``ahb_resp`` = 1, then one
   with ``ahb_readyout`` = 1 and ``ahb_resp`` = 1.
 
+A transfer refused because the compute domain is in reset is refused by the
+fabric side from its copy of the compute reset and waits 1 to 8 ``hclk``
+cycles at the rated clocks before its ERROR.
+
 ``ahb_rdata`` is defined only in the last cycle of an OKAY read. It is not
 reset and holds the last word copied from the channel. The next
 address phase may overlap that last cycle. Accesses are executed one at a
 time in bus order.
+
+The wait figures hold at each level's rated clocks (specification, Targets and
+Speed grade 1.2 GHz). Either clock may run at any frequency up to its rated
+one, in any ratio; a transfer then waits one round trip of the channel
+(specification, Clock-crossing channel). Either clock may stop and restart
+with whole pulses while both resets are high and no transfer is in flight;
+every register keeps its value.
 
 Where requests meet
 -------------------
@@ -291,7 +304,7 @@ Where requests meet
    * - Compute reset during an access
      - if the acknowledge is seen in the same ``hclk`` cycle as the reset, or earlier, the access completes with the held response, and a write it applied is then cleared by the reset; otherwise ERROR
    * - Fabric reset during an access
-     - the transfer is lost with the bus interface; the compute side completes the handshake alone, and a write that it had already taken stays applied
+     - the transfer is lost with the bus interface; the compute side completes the handshake alone within the reset's minimum length, before any later access; a write in flight may or may not be applied
 
 Resets
 ------

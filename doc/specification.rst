@@ -131,10 +131,11 @@ it.
      - unsigned integer
 
 Products keep full precision. The target sum t is held in 25 bits (Q4.21),
-one more than \|t\| < 4 needs. The accumulators hold 2·256 products of at most 2\ :sup:`18` (or
-2\ :sup:`16`) LSBs, so 2\ :sup:`27` (2\ :sup:`25`) plus sign needs 29 (27) bits
-and no accumulator can overflow. The energy holds 512 squares of at most
-2\ :sup:`14`, which is 2\ :sup:`23` and fits 24 unsigned bits.
+one more than \|t\| < 4 needs. The accumulators hold 2·256 products of at
+most 2\ :sup:`18` (or 2\ :sup:`16`) LSBs, so 2\ :sup:`27` (2\ :sup:`25`) plus
+sign needs 29 (27) bits and no accumulator can overflow. The energy holds 512
+squares of at most 2\ :sup:`14`, which is 2\ :sup:`23` and fits 24 unsigned
+bits.
 
 Arithmetic
 ----------
@@ -205,11 +206,11 @@ lower. The first pair filtered with the stepped taps arrives 8 cycles after a
 block's last pair (Pipeline), so with blocks back to back each block's
 gradient is formed with the taps that the previous update wrote from its
 eighth pair on, and up to seven of its pairs with the taps before that
-update. In the mean, a gradient that takes a share a ≤ 1/2 of its pairs from
-the older taps is stable for μ·B·λ\ :sub:`max` < min(1/a, 2/(1 − 2a)), which
-is at least 2; with a ≤ 7/16 the range above holds. Near convergence a tap
-stops moving when \|G\ :sub:`k`\| < 2\ :sup:`s−1`, so the residual error
-floor rises by 6 dB for each step of STEP.
+update. In the mean, training with a share a ≤ 1/2 of each gradient's pairs
+from the older taps is stable for μ·B·λ\ :sub:`max` < min(1/a, 2/(1 − 2a)),
+which is at least 2; with a ≤ 7/16 the range above holds. Near convergence a
+tap stops moving when \|G\ :sub:`k`\| < 2\ :sup:`s−1`, so the residual
+error floor rises by 6 dB for each step of STEP.
 
 Pipeline
 --------

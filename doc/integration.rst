@@ -357,9 +357,8 @@ Clocks
 ------
 
 ``clk`` and ``hclk`` enter at the north edge and are asynchronous to each
-other. Either may run at any frequency up to its rated one, in any ratio, and
-may stop and restart with whole pulses while both resets are high and no
-transfer is in flight (interface, Bus timing). The chip balances every
+other. The interface's Bus timing section gives the frequencies and ratios
+at which either may run and when either may stop. The chip balances every
 instance to one insertion delay. The figures below are those of the routed
 macro, at the clock pin, as sign-off measured them on the layout of release
 1.2 (runs record Release 1.2).

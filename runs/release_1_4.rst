@@ -158,12 +158,13 @@ Views
 
 Every Liberty view now holds the arcs of ``func`` and ``shift``, the second
 with the setup and hold arcs of ``rst_n`` through its bypass, selected by
-``scan_mode``, and each is held to the macro within 5%, or a tenth of the
-hold uncertainty where that is larger, in both modes. The abstract covers
-every routing layer that the macro uses over the whole L, less a clearance
-around each pin, with no implant layer, and states the L on ``OVERLAP`` last. The grade's LEF now equals ``teq_asap7``'s in obstructions
-too, and ``make lef-compare`` holds obstructions inside the outline. On
-ASAP7 the abstract shrank from 18,598 rectangles to 288.
+``scan_mode``, and each is held to the macro within 5%, or a tenth of the hold
+uncertainty where that is larger, in both modes. The abstract covers every
+routing layer that the macro uses over the whole L, less a clearance around
+each pin, with no implant layer, and states the L on ``OVERLAP`` last. The
+grade's LEF now equals ``teq_asap7``'s in obstructions too, and ``make
+lef-compare`` holds obstructions inside the outline. On ASAP7 the abstract
+shrank from 18,598 rectangles to 288.
 
 Known weaknesses
 ----------------

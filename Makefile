@@ -82,7 +82,7 @@ ifeq ($(KIT),$(KIT_FAMILY))
 	$(MAKE) REV=r1 synth
 	signoff run signoff/teq_$(KIT)_r1.toml --early $(RELEASE_BUILD)/r1/synth/teq.v --out $(CI_DIR)/$(KIT)_r1/early
 endif
-	$(MAKE) check-floorplan check-floorplan-cases check-flow check-flow-cases
+	$(MAKE) check-floorplan check-floorplan-cases check-flow check-flow-cases $(if $(filter ihp,$(KIT)),antenna-strict-cases)
 
 $(addprefix ci-pair-,$(CI_PAIRS)): ci-pair-%:
 	$(MAKE) ci-pair KIT=$*
@@ -109,7 +109,8 @@ signoff:
 signoff-asap7 signoff-ihp: signoff-%:
 	$(MAKE) KIT=$* finish picture handoff-views
 	signoff run signoff/teq_$*.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* checks clock-targets closure-cases strap-crossings-check strap-crossings-cases supply-windows-cases
+	$(MAKE) KIT=$* checks clock-targets closure-cases strap-crossings-check strap-crossings-cases supply-windows-cases \
+		$(if $(filter ihp,$*),antenna-strict antenna-strict-cases)
 
 # the speed grade, a layout of its own from the patched RTL, whose footprint
 # and pins must equal those of teq_asap7
@@ -125,13 +126,15 @@ signoff-asap7-r1 signoff-ihp-r1: signoff-%-r1: eco-source
 	$(MAKE) KIT=$* REV=r1 synth finish handoff-views
 	signoff run signoff/teq_$*_r1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) KIT=$* pair-layout
-	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final strap-crossings-check supply-windows-cases
+	$(MAKE) KIT=$* REV=r1 checks clock-targets equiv-final strap-crossings-check supply-windows-cases \
+		$(if $(filter ihp,$*),antenna-strict)
 
 # the row of two instances of revision 1, after its instance's level
 signoff-pair-asap7 signoff-pair-ihp: signoff-pair-%: eco-source
 	$(MAKE) KIT=$* pair-layout
 	signoff run signoff/teq_pair_$*.toml $(SIGNOFF_FLAGS)
-	$(MAKE) KIT=$* pair-seam pair-seam-cases pair-clock-targets pair-port-bounds pair-table-cases
+	$(MAKE) KIT=$* pair-seam pair-seam-cases pair-clock-targets pair-port-bounds pair-table-cases \
+		$(if $(filter ihp,$*),pair-antenna-strict)
 
 # closure record of a level from its last sign-off, renewed by hand like the views
 SIGNOFF_DIR = $(BUILD)/signoff/teq_$(KIT)$(REV_SUFFIX)

@@ -109,6 +109,10 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_layer Metal5
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# The kit has antenna rules: a diode goes beside each input pin (the route
+# stage), within 30 um of it, about six rows beyond the core's margin.
+set antenna_diode sg13g2_antennanp
+set diode_max_shift 30
 
 # eco
 # Paths from the ports keep 0.1 ns of hold at the fast corner beyond the

@@ -60,7 +60,6 @@ set row_rail_cut_pitch {}
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set top_layer TopMetal1
-set antenna_diode sg13g2_antennanp
 
 # the instances' own views, whose pins state their gate area for every
 # layer (specification, Hand-off views), so that antenna repair also mends

@@ -4,6 +4,22 @@ set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
 
+# Where the kit has antenna rules, each input pin gets a diode beside it. A
+# chip's wire into the pin, or at a row's seam an abutted instance's output
+# wire, joins the pin's own wire, and its driver protects the pin's gates
+# only from the lowest layer that joins the two, so the gates get a diode of
+# their own (specification, Antennas at the pins).
+if {[info exists antenna_diode]} {
+    source $flow_dir/diodes.tcl
+    set targets [input_pin_targets]
+    set placed [place_diodes $antenna_diode input_diode $targets $diode_max_shift]
+    check_placement -verbose
+    puts "antennas: $placed of [llength $targets] input pins have a diode beside them"
+    if {$placed != [llength $targets]} {
+        fail "route: [expr {[llength $targets] - $placed}] input pins have no diode beside them"
+    }
+}
+
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $routing_adjustments {

@@ -355,3 +355,23 @@ flat-two-cases: $(FLAT_INPUTS)
 		$(call flat_two_run,$(word 1,$(FLAT_CORNERS)),func,$$case) > $$log 2>&1; \
 		bash tests/reject.sh $$case $$? $$log $(FLAT_CASE_PATTERN) || exit 1; \
 	done
+
+# The kit's antenna deck in a stricter copy on an IHP level's final GDS
+# (specification, Antennas at the pins): the macro levels here, the row by
+# make pair-antenna-strict. About ten minutes for a macro, on one core.
+# The cases are two single gates, one on a long Metal1 wire and one whose
+# diode joins only through Metal2, which the kit's own deck passes.
+ANTENNA_STRICT := python3 handoff/antenna_strict.py
+ANTENNA_CASE_DIR := $(BUILD)/checks/antenna_strict_cases
+.PHONY: antenna-strict antenna-strict-cases
+antenna-strict: $(CHECKS_LAYOUT)/final.gds
+	$(ANTENNA_STRICT) $< teq $(CHECKS_DIR)/antenna_strict $(CHECKS_THREADS)
+
+antenna-strict-cases: handoff/antenna_strict.py $(wildcard tests/cases/antenna_strict_*.py)
+	@rm -rf $(ANTENNA_CASE_DIR) && mkdir -p $(ANTENNA_CASE_DIR)
+	@for case in tests/cases/antenna_strict_*.py; do \
+		dir=$(ANTENNA_CASE_DIR)/$$(basename $$case .py); mkdir -p $$dir; \
+		python3 $$case $$dir/case.gds || exit 1; \
+		$(ANTENNA_STRICT) $$dir/case.gds antenna_case $$dir > $$dir/result.txt 2>&1; \
+		bash tests/reject.sh $$case $$? $$dir/result.txt '^antenna_strict: FAIL' 'ratio' || exit 1; \
+	done

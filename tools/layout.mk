@@ -22,7 +22,7 @@ layout_inputs.floorplan := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) flow/floorplan.tcl
 	$(LAYOUT_PIN_REFERENCE)
 layout_inputs.place := $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
 layout_inputs.cts := $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb flow/cts.tcl flow/scan.tcl
-layout_inputs.route := $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb flow/route.tcl
+layout_inputs.route := $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/diodes.tcl
 layout_inputs.eco := $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_timing.tcl \
 	handoff/extract.tcl handoff/setup.tcl
 layout_inputs.finish := $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/layout_gds.py

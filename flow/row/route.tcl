@@ -5,50 +5,6 @@ set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
 
-# Diodes where the kit has antenna rules (specification, Antennas at the
-# pins): beside each of the row's cells that an instance drives, beside each
-# of the row's input pins, and beside each of the instances' input pins that
-# a wire of the row reaches, in that order, so where the ring is full the
-# first kind comes first. An instance's driver joins the row's wire only
-# from the layer that its own path reaches, so the row's gates can't rely on
-# it. The seam nets join the instances pin to pin, and each instance's own
-# diodes stand beside its input pins.
-if {[info exists antenna_diode]} {
-    source $flow_dir/diodes.tcl
-    set driven_cells {}
-    set instance_pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-            # the row's cells on the net
-            set cells {}
-            foreach other [$net getITerms] {
-                if {![[[$other getInst] getMaster] isBlock]} {
-                    lappend cells $other
-                }
-            }
-            if {[$iterm getIoType] eq "INPUT" && ([llength $cells] || [llength [$net getBTerms]])} {
-                lappend instance_pins [concat [list $net] [box_centre $iterm]]
-            } elseif {[$iterm getIoType] eq "OUTPUT"} {
-                foreach cell $cells {
-                    if {[$cell getIoType] eq "INPUT"} {
-                        lappend driven_cells [concat [list $net] [box_centre [$cell getInst]]]
-                    }
-                }
-            }
-        }
-    }
-    foreach {kind prefix targets} [list "the row's cells that the instances drive" driven_diode $driven_cells \
-            "the row's input pins" port_diode [input_pin_targets] \
-            "the instances' input pins" pin_diode $instance_pins] {
-        set placed [place_diodes $antenna_diode $prefix $targets $diode_max_shift]
-        puts "antennas: $placed of [llength $targets] diodes beside $kind"
-    }
-    check_placement -verbose
-}
-
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $routing_adjustments {
@@ -67,7 +23,10 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
 
-# the router's own antenna repair on what its check still finds
+# Where the kit has antenna rules, the router's antenna repair puts diodes
+# where its own check finds a net over the ratio. The instances' input pins
+# have diodes of their own beside them, inside the instance, which also
+# serve the seam nets (specification, Antennas at the pins).
 if {[info exists antenna_diode]} {
     repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
     global_connect

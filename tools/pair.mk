@@ -33,7 +33,7 @@ $(PAIR_NETLIST): rtl/teq_pair.sv $(PAIR_MACRO_SLOW_LIB) tools/pair.mk
 pair_inputs.floorplan := $(PAIR_SETTINGS) $(PAIR_NETLIST) flow/row/floorplan.tcl flow/row/pdn.tcl
 pair_inputs.place := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/floorplan.odb flow/row/place.tcl
 pair_inputs.cts := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/place.odb flow/row/cts.tcl
-pair_inputs.route := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/cts.odb flow/row/route.tcl flow/diodes.tcl
+pair_inputs.route := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/cts.odb flow/row/route.tcl
 pair_inputs.finish := $(PAIR_SETTINGS) $(PAIR_LAYOUT)/route.odb flow/row/finish.tcl
 
 define pair_stage
@@ -117,7 +117,7 @@ pair-seam-cases: $(PAIR_LAYOUT)/final.gds
 	done
 
 # the kit's antenna deck in a stricter copy on the row's GDS, the instances'
-# own cells and wires included (about 20 minutes on one core)
+# own cells and wires included (about ten minutes, mostly on one core)
 .PHONY: pair-antenna-strict
 pair-antenna-strict: $(PAIR_LAYOUT)/final.gds
 	$(ANTENNA_STRICT) $< teq_pair $(PAIR_BUILD)/checks/antenna_strict $(CHECKS_THREADS)

@@ -24,7 +24,11 @@ Each supply pin is stated as its windows where the chip's straps cross the
 top straps (see Power).
 On IHP each input pin states its gate area for every layer, so a chip's
 antenna check counts it under the chip's wires on every layer into the pin,
-as sign-off does; the rows read the views as they are.
+as sign-off does; the rows read the views as they are. Each input pin also
+has an antenna diode on the macro's side (specification, Antennas at the
+pins), whose diffusion area the pin states with the layer that joins it, so
+the macro's gates need no diode of the chip; the chip's own gates that an
+instance drives still do.
 
 Each Liberty file holds both modes of the macro, ``func`` and ``shift``. The
 model of each mode was written in a session of its own with one corner
@@ -338,9 +342,10 @@ routed row of revision 1 (``REV=r1``) from its own netlist and parasitics,
 with each instance's routed netlist and parasitics, at the slow and fast
 corners in both modes and under the row's constraints. The worst path across
 the seam has +465.5 ps of setup slack at SS and +123 ps of hold slack at FF
-on ASAP7, and +2.776 ns and +0.541 ns on IHP. Inside the row, the worst hold
-slack at the fast corner is +10.2 ps on ASAP7 and +0.074 ns on IHP, as in one
-instance (runs record Release 1.5, on the rows of the release).
+on ASAP7 (runs record Release 1.5, on the row of the release), and
++2.854 ns and +0.580 ns on IHP (runs record Antenna diodes at the pins, on
+the row with the input diodes). Inside the row, the worst hold slack at the
+fast corner is +10.2 ps on ASAP7 and +0.074 ns on IHP, as in one instance.
 Levels that no row holds are timed as two instances joined by a generated
 wrapper.
 

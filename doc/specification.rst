@@ -829,6 +829,39 @@ antenna check fails; stated for every layer, the conservative form, the area
 counts under every wire of the chip in both checks. The pins' metal and
 diffusion areas stay as written.
 
+Antennas at the pins
+--------------------
+
+IHP's technology LEF has antenna rules; ASAP7's has none, and the ASAP7
+layouts hold no diode. On IHP each input pin of the macro has an antenna
+diode (``sg13g2_antennanp``) on its net, placed ahead of global routing
+within 30 um of the pin, 108 in each instance; the route stage fails if a
+pin has none. A chip's wire into an input pin, or at a row's seam the
+abutted instance's output wire, joins the pin's own wire inside the macro.
+A driver or a diode protects a gate during the etch of a layer only if the
+metal up to that layer joins it to the gate, so where the driving side's
+path climbs above a layer and comes down to the pin, the wire of both sides
+on the layers below stands on the macro's gates unprotected. The diode on
+the macro's side of the pin protects the macro's gates from the layer that
+joins it to the pin up, whatever wire reaches the pin, and the abstract
+states its diffusion area on the pin with that layer: Metal2 on 44 pins,
+Metal3 on 61, and Metal4 on ``clk``, ``hclk`` and ``ahb_wdata[16]``, whose
+diodes the router joined through Metal4, so a chip can count each diode
+from its own layer up.
+
+A row's own cells and wires have the diodes that the router's antenna
+repair places where its check, which reads the views' antenna figures,
+finds a net over the ratio. The row places no diode of its own beside the
+cells that an instance drives (README, Status).
+
+The router's antenna check sees no metal inside a hardened block, and the
+kit's antenna deck counts a driver or a diode anywhere on a net as
+protection on every layer. ``make antenna-strict`` (``make
+pair-antenna-strict`` for a row) runs the kit's deck in a stricter copy,
+which counts a driver or a diode only from the metal that joins it, on an
+IHP level's final GDS with the instances' own cells and wires, and fails on
+any gate that it marks.
+
 Revisions
 ---------
 
@@ -1057,7 +1090,7 @@ port of an instance is a port of the row, named with the instance's side
 (``rx_west_data``, ``fft_east_valid``, ``ahb_west_sel``, ``scan_east_in``).
 The row has no logic of its own, so its synthesized netlist holds the two
 instances alone (2 cells), and the layout adds only port buffers, clock
-buffers, taps and fill.
+buffers, the router's antenna diodes (IHP), taps and fill.
 
 Floorplan
 ~~~~~~~~~

@@ -680,3 +680,58 @@ standard-cell area without fill.
      -
      -
      - release_1_5
+   * - stricter antenna deck on the row as it stood (own check)
+     - IHP row
+     - 7bf7859
+     - FAIL, 24 markers: three gates of ``u_east`` at the seam, Metal4 ratios 334.5, 272.1, 211.5 against 200
+     -
+     -
+     -
+     -
+     -
+     -
+     - antenna_diodes
+   * - row's own diodes, ahead of routing and after it (trials)
+     - IHP row
+     - working build after 5bfa673
+     - ``--only drc`` FAIL: M2.b notches at the instances' pins, 68 and 40; stricter deck 0 markers
+     - +0.74 ns (flow)
+     - 0
+     -
+     -
+     - 68 / 40
+     -
+     - antenna_diodes
+   * - IHP levels with a diode beside each input pin, working build
+     - IHP, three levels
+     - bceba7c
+     - SIGNOFF PASS on ``teq_ihp_r1`` and the row (``--record``); ``teq_ihp`` failed only its record, renewed; stricter deck 0 markers on each
+     - +0.516 / +0.305 ns; row +0.751 ns
+     - 0
+     - +0.074 ns; row +0.217 ns
+     -
+     - 0
+     - 648,303 / 648,516; row 4,458.0
+     - antenna_diodes
+   * - clean-checkout run of the IHP levels with the release bars (A)
+     - IHP, three levels
+     - 4be869e
+     - SIGNOFF PASS on all three (31, 32 and 31 passed) and every own check; stricter deck 0 markers on each
+     - +0.516 / +0.305 ns; row +0.751 ns
+     - 0
+     - +0.074 ns; row +0.217 ns
+     -
+     - 0
+     - 648,303 / 648,516; row 4,458.0
+     - antenna_diodes
+   * - CI on a clean clone with an empty home folder, beside run A
+     - both, five function runs and five placements
+     - 4be869e
+     - make ci passed in 398 s, the stricter deck's two bad inputs rejected
+     -
+     -
+     -
+     -
+     -
+     -
+     - antenna_diodes

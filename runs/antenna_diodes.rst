@@ -154,3 +154,8 @@ IHP columns are this run's.
 ``.ci/run`` on a clean clone of 4be869e with an empty home folder passed in
 398 s, beside the first minutes of run A; the stricter deck's two bad inputs
 were rejected in it.
+
+``make deliver KIT=ihp`` and ``make deliver KIT=ihp REV=r1`` then gathered
+both IHP macro levels' packages in the same checkout: the standalone
+constraints hold within 0.0003% (``teq_ihp``) and 0.0000% (revision 1) of
+the period in both modes at every corner, each with its bad inputs rejected.

@@ -735,3 +735,14 @@ standard-cell area without fill.
      -
      -
      - antenna_diodes
+   * - CI on a clean clone with an empty home folder, idle machine
+     - both, five function runs and five placements
+     - 22f512e
+     - make ci passed in 367 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - antenna_diodes

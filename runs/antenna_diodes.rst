@@ -152,8 +152,9 @@ level equal the working build's byte for byte. The figures of the README's
 IHP columns are this run's.
 
 ``.ci/run`` on a clean clone of 4be869e with an empty home folder passed in
-398 s, beside the first minutes of run A; the stricter deck's two bad inputs
-were rejected in it.
+398 s, beside the first minutes of run A, and on one of 22f512e, whose later
+commits change documents and records only, in 367 s on an otherwise idle
+machine; the stricter deck's two bad inputs were rejected in each.
 
 ``make deliver KIT=ihp`` and ``make deliver KIT=ihp REV=r1`` then gathered
 both IHP macro levels' packages in the same checkout: the standalone

@@ -8,29 +8,16 @@ usage: antenna_strict_diode_above.py OUT.gds
 
 import sys
 
-import klayout.db as db
+from antenna_gate import ACTIV, CONT, METAL1, METAL2, VIA1, write_case
 
 if len(sys.argv) != 2:
     sys.exit(__doc__)
-layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("antenna_case")
-
-
-def box(layer, x1, y1, x2, y2):
-    top.shapes(layout.layer(layer, 0)).insert(db.DBox(x1, y1, x2, y2))
-
-
-box(1, 0.0, 0.0, 1.0, 1.0)          # Activ
-box(5, 0.435, -0.5, 0.565, 1.5)     # GatPoly across it: a gate of 0.13 um2
-box(5, 0.35, 1.5, 0.65, 1.8)        # poly landing beyond the active area
-box(6, 0.42, 1.57, 0.58, 1.73)      # Cont on the landing
-box(8, 0.35, 1.5, 100.35, 1.8)      # Metal1 of 30 um2 on the contact
-box(1, 102.0, 1.0, 103.0, 2.0)      # an n diffusion of 1 um2, the diode
-box(6, 102.42, 1.57, 102.58, 1.73)  # Cont on it
-box(8, 102.3, 1.5, 102.7, 1.8)      # its own Metal1
-box(19, 100.0, 1.555, 100.19, 1.745)  # Via1 at the wire's end
-box(19, 102.4, 1.555, 102.59, 1.745)  # Via1 on the diode's Metal1
-box(10, 99.9, 1.5, 102.7, 1.8)      # Metal2 that joins the two
-layout.write(sys.argv[1])
+write_case(sys.argv[1], [
+    (ACTIV, 102.0, 1.0, 103.0, 2.0),        # an n diffusion of 1 um2, the diode
+    (CONT, 102.42, 1.57, 102.58, 1.73),     # contact on it
+    (METAL1, 102.3, 1.5, 102.7, 1.8),       # its own Metal1
+    (VIA1, 100.0, 1.555, 100.19, 1.745),    # Via1 at the wire's end
+    (VIA1, 102.4, 1.555, 102.59, 1.745),    # Via1 on the diode's Metal1
+    (METAL2, 99.9, 1.5, 102.7, 1.8),        # Metal2 that joins the two
+])
 print(f"antenna_strict_diode_above: wrote {sys.argv[1]}")

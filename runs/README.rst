@@ -746,3 +746,14 @@ standard-cell area without fill.
      -
      -
      - antenna_diodes
+   * - CI on a clean clone with an empty home folder, idle machine
+     - both, five function runs and five placements
+     - 3e74ed2
+     - make ci passed in 370 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - antenna_diodes

@@ -154,7 +154,9 @@ IHP columns are this run's.
 ``.ci/run`` on a clean clone of 4be869e with an empty home folder passed in
 398 s, beside the first minutes of run A, and on one of 22f512e, whose later
 commits change documents and records only, in 367 s on an otherwise idle
-machine; the stricter deck's two bad inputs were rejected in each.
+machine; the stricter deck's two bad inputs were rejected in each. Once
+the two bad inputs drew their shared gate from one module (3e74ed2, the same
+shapes as before), CI passed again in 370 s on an idle machine.
 
 ``make deliver KIT=ihp`` and ``make deliver KIT=ihp REV=r1`` then gathered
 both IHP macro levels' packages in the same checkout: the standalone
